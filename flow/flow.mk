@@ -67,3 +67,32 @@ $(SLICE)/5_place.png: $(SLICE)/5_place.odb flow/picture.py
 
 check-floorplan-slice: $(SLICE)/5_place.odb
 	$(SLICE_STAGE) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# scan chains stitched by location, then the flow's own stages from the clock
+# tree to GDS
+.PHONY: stitch-slice cts-slice grt-slice route-slice final-slice gds-slice
+
+stitch-slice: $(SLICE)/3_place.odb
+cts-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_route.odb
+final-slice: $(SLICE)/6_final.odb
+gds-slice: $(SLICE)/6_final.gds
+
+$(SLICE)/3_place.odb: $(SLICE)/5_place.odb flow/load.tcl flow/slice/settings.tcl flow/scan_stitch.tcl
+	$(SLICE_STAGE) $(OPENROAD_RUN) flow/scan_stitch.tcl 2>&1 | tee $(SLICE)/logs/3_stitch.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/orfs/cts_pre.tcl flow/orfs/cts_post.tcl flow/slice/config.mk $(SLICE_SDC)
+	$(ORFS_SLICE) do-cts
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
+	$(ORFS_SLICE) do-5_1_grt
+
+$(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
+	$(ORFS_SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
+	$(ORFS_SLICE) do-finish
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	$(ORFS_SLICE) do-gds

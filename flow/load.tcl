@@ -1,6 +1,6 @@
 set snap_root $::env(SNAP_ROOT)
 set snap_level $::env(SNAP_LEVEL)
-set snap_build [file join $snap_root build $snap_level]
+set snap_build [expr {[info exists ::env(SNAP_BUILD)] ? $::env(SNAP_BUILD) : [file join $snap_root build $snap_level]}]
 set kit [file join $::env(FLOW_HOME) platforms asap7]
 
 source $::env(SNAP_SETTINGS)

@@ -8,18 +8,19 @@ TOP_OPENROAD = $(TOP_PIN) openroad -no_init -no_splash -threads $(TOP_THREADS) -
 TOP := build/snap_top
 TOP_SDC := flow/constraints/snap_top.sdc
 SLICE_VIEWS ?= $(SLICE)/views
-SLICE_PLACED ?= $(SLICE)/5_place.odb
+SLICE_FINAL ?= $(SLICE)/6_final.odb
+SLICE_SPEF ?= $(SLICE)/6_final.spef
 
-# slice views, one session a corner
+# slice views from the routed slice, one session a corner
 SLICE_VIEW_STAGE = SNAP_ROOT=$(CURDIR) SNAP_LEVEL=snap_slice SNAP_SDC=$(CURDIR)/$(SLICE_SDC) \
-  SNAP_SETTINGS=$(CURDIR)/flow/slice/settings.tcl SLICE_ODB=$(CURDIR)/$(SLICE_PLACED) \
+  SNAP_SETTINGS=$(CURDIR)/flow/slice/settings.tcl SLICE_ODB=$(CURDIR)/$(SLICE_FINAL) SLICE_SPEF=$(CURDIR)/$(SLICE_SPEF) \
   SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS)
 
 .PHONY: abstract-slice synth-top floorplan-top pdn-top place-top
 
 abstract-slice: $(SLICE_VIEWS)/snap_slice.lef
 
-$(SLICE_VIEWS)/snap_slice.lef: $(SLICE_PLACED) $(SLICE_SDC) flow/top/abstract_slice.tcl $(SRAM_VIEWS)
+$(SLICE_VIEWS)/snap_slice.lef: $(SLICE_FINAL) $(SLICE_SDC) flow/top/abstract_slice.tcl $(SRAM_VIEWS)
 	mkdir -p $(SLICE_VIEWS)/logs
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner $(SLICE_VIEW_STAGE) $(TOP_OPENROAD) flow/top/abstract_slice.tcl \
@@ -80,3 +81,32 @@ $(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_LOAD) flow/top/place.tcl flow/fanout
 
 $(TOP)/5_place.png: $(TOP)/5_place.odb flow/picture.py
 	klayout -zz -rd definition=$(TOP)/5_place.def -rd image=$@ -r flow/picture.py
+
+# scan chains stitched by location, then the flow's own stages from the clock
+# tree to GDS
+.PHONY: stitch-top cts-top grt-top route-top final-top gds-top
+
+stitch-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/3_place.odb: $(TOP)/5_place.odb $(TOP_LOAD) flow/scan_stitch.tcl
+	$(TOP_STAGE) $(TOP_OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/logs/3_stitch.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/orfs/cts_pre.tcl flow/orfs/cts_post.tcl flow/orfs/cts_trunk.tcl flow/top/config.mk $(TOP_SDC)
+	$(ORFS_TOP) do-cts
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
+	$(ORFS_TOP) do-5_1_grt
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb
+	$(ORFS_TOP) do-finish
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
+	$(ORFS_TOP) do-gds

@@ -32,3 +32,28 @@ export ABC_AREA = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS)
+
+# from the clock tree on, the flow's own stages run on the stitched database
+# (3_place.odb, written by flow/scan_stitch.tcl)
+export SNAP_ROOT
+export SNAP_SETTINGS = $(SNAP_ROOT)/flow/slice/settings.tcl
+export SNAP_FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_pre.tcl
+export POST_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# routing on M2 to M5; M6 is the top's
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# the kit's fakeram views have no layout
+export GDS_ALLOW_EMPTY = fakeram7.*
+export SKIP_REPORT_METRICS = 1

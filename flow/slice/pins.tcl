@@ -39,9 +39,15 @@ if {$mid_height < $east_low + 2.0 || $mid_height > $east_high - 2.0} {
   error "pins: mid-height $mid_height um is not free on the east edge ($east_low to $east_high)"
 }
 
-# clock at mid-height of the east edge
-place_pin -pin_name clk_core -layer M4 -location [list $die_right $mid_height] \
-  -pin_size {0.024 0.5} -force_to_die_boundary
+# Clock at mid-height of the east edge. place_pin takes the location as given,
+# so it is put on an M4 track, and the pin has the shape of the others, or the
+# router finds no access point on it.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_pitch [ord::dbu_to_microns [$m4 getPitch]]
+set m4_offset [ord::dbu_to_microns [$m4 getOffset]]
+set clock_y [expr {$m4_offset + $m4_pitch * round(($mid_height - $m4_offset) / $m4_pitch)}]
+place_pin -pin_name clk_core -layer M4 -location [list $die_right $clock_y] \
+  -pin_size {0.084 0.024} -force_to_die_boundary
 
 # events west, between the bands
 set_io_pin_constraint -pin_names [get_ports {enq_* deq_*}] -region left:$west_low-$west_high

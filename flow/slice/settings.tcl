@@ -31,3 +31,9 @@ set scan_chains {clk_core 4}
 set place_density 0.62
 set max_fanout 24
 set fanout_buffer BUFx4_ASAP7_75t_L
+
+# scan chains: scan_in[k] to scan_out[k]
+set scan_ports {clk_core {0 1 2 3}}
+
+# clock tree: wires on M5 (B5)
+set clock_rc_layer M5

@@ -7,26 +7,11 @@ foreach file [concat [kit_libraries $process] [glob [file join $snap_root build 
 }
 read_db $::env(SLICE_ODB)
 
-# write_timing_model counts a clock port's driving cell into every arc, so the
-# driving cell is dropped from the clock ports while the slice SDC is read.
+# write_timing_model counts a port's driving cell into every arc, so the
+# slice SDC is read without its set_driving_cell lines.
 rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend ports $port
-    }
-  }
-  if {[llength $ports] > 0} {
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-  }
-}
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SNAP_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
@@ -35,21 +20,22 @@ set view_dir $::env(SLICE_VIEWS)
 file mkdir $view_dir
 write_sdc -no_timestamp $view_dir/snap_slice_$corner.sdc
 
-# no driving cell may remain on a clock port
+# no driving cell may remain
 set handle [open $view_dir/snap_slice_$corner.sdc]
 set constraints [read $handle]
 close $handle
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set name [get_full_name $source]
-    if {[regexp "set_driving_cell\[^\n\]*\{$name\}" $constraints]} {
-      error "abstract_slice: the driving cell is left on clock port $name"
-    }
-  }
+if {[string match *set_driving_cell* $constraints]} {
+  error "abstract_slice: a driving cell is left in the view's SDC"
 }
 
-source $kit/setRC.tcl
-estimate_parasitics -placement
+# parasitics of the routed slice
+if {[info exists ::env(SLICE_SPEF)]} {
+  read_spef $::env(SLICE_SPEF)
+  report_parasitic_annotation
+} else {
+  source $kit/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name snap_slice_$corner -cell_name snap_slice \

@@ -14,7 +14,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # The slice views come from its placed database. Until they exist the slice
 # stays a black box and synthesis stops at the netlist.
-SLICE_VIEWS ?= $(SNAP_ROOT)/build/snap_slice/views
+export SLICE_VIEWS ?= $(SNAP_ROOT)/build/snap_slice/views
 export ADDITIONAL_LEFS = \
   $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
   $(wildcard $(SLICE_VIEWS)/snap_slice.lef)
@@ -39,3 +39,30 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(wildcard $(SLICE_VIEWS)/snap_slice_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_VIEWS) $(wildcard $(SLICE_VIEWS)/snap_slice_fast.lib)
+
+# from the clock tree on, the flow's own stages run on the stitched database
+# (3_place.odb, written by flow/scan_stitch.tcl)
+export SNAP_ROOT
+export SNAP_SETTINGS = $(SNAP_ROOT)/flow/top/settings.tcl
+export SNAP_FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_pre.tcl
+export POST_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
+
+# signal routing on M2 to M7; M8 and M9 carry the supply mesh only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# the slice's layout goes into the GDS; the kit's fakeram views have none
+export ADDITIONAL_GDS = $(SNAP_ROOT)/build/snap_slice/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram7.*
+export SKIP_REPORT_METRICS = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay

@@ -33,8 +33,17 @@ set mesh_pitch 50.0
 set scan_enable_port scan_en
 set scan_exclude {u_core_reset_sync/* u_ring_reset_sync/* u_ring_endpoint/u_acknowledge_sync/* u_ring_endpoint/u_core_reset_sync/* u_reg_block/u_request_sync/* u_reg_block/u_ring_reset_sync/*}
 set scan_chains {clk_core 2 clk_ring 1}
+set scan_ports {clk_core {16 17} clk_ring {18}}
 
 # placement
 set place_density 0.50
 set max_fanout 24
 set fanout_buffer BUFx4_ASAP7_75t_L
+
+# clock tree: the trunk on M6 and M7, estimated at M6's RC (B5)
+set clock_rc_layer M6
+set clock_blocks {snap_slice}
+set clock_block_pin clk_core
+set clock_delay_cell BUFx12_ASAP7_75t_L
+set clock_delay_step 23.4
+set clock_trunk_spacing 40.0
