@@ -39,10 +39,11 @@ if {[llength $roots] != 1} {
 }
 set root [lindex $roots 0]
 
-# a chain of repeaters from the port to each block, along the east strip
+# a chain of repeaters from the port to each block, down the east strip
 set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-set port_x [expr {[$port_box xMin] - 2000}]
-set port_y [$port_box yMin]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - 2000}]
+set strip_x [expr {[[$block getDieArea] xMax] - [ord::microns_to_dbu [expr {$::east_strip / 2}]]}]
 set spacing [ord::microns_to_dbu $::clock_trunk_spacing]
 set taps {}
 foreach entry $::snap_block_clocks {
@@ -51,19 +52,27 @@ foreach entry $::snap_block_clocks {
   set box [[$inst findITerm $::clock_block_pin] getBBox]
   set pin_x [expr {[$box xMax] + 1000}]
   set pin_y [$box yMin]
-  set rise [expr {abs($pin_y - $port_y)}]
-  set run [expr {abs($port_x - $pin_x)}]
-  set stages [expr {max(1, int(ceil(double($rise + $run) / $spacing)))}]
+  set corners [list [list $port_x $port_y] [list $strip_x $port_y] [list $strip_x $pin_y] [list $pin_x $pin_y]]
+  set length 0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
   set net $port_net
   set first ""
   for {set k 0} {$k <= $stages} {incr k} {
-    set along [expr {($rise + $run) * $k / $stages}]
-    if {$along <= $rise} {
-      set x $port_x
-      set y [expr {$port_y + ($pin_y > $port_y ? $along : -$along)}]
-    } else {
-      set x [expr {$port_x + ($pin_x > $port_x ? 1 : -1) * ($along - $rise)}]
-      set y $pin_y
+    set along [expr {double($length) * $k / $stages}]
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+      set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      if {$along <= $leg} {
+        set fraction [expr {$leg > 0 ? $along / $leg : 0.0}]
+        set x [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}]
+        set y [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]
+        break
+      }
+      set along [expr {$along - $leg}]
+      set x [lindex $b 0]
+      set y [lindex $b 1]
     }
     set repeater [odb::dbInst_create $block $delay_master "clock_trunk_${name}_$k"]
     $repeater setLocation [expr {int($x)}] [expr {int($y)}]
@@ -79,6 +88,7 @@ foreach entry $::snap_block_clocks {
   }
   [$inst findITerm $::clock_block_pin] connect $net
   lappend taps [list $inst $first $port_x $port_y]
+  puts [format "cts_post: %s trunk of %d repeaters over %.0f um" $name [expr {$stages + 1}] [ord::dbu_to_microns $length]]
 }
 
 # nearer taps delayed to the farthest
