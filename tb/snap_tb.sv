@@ -206,6 +206,18 @@ module snap_tb;
       fail($sformatf("bench: pointer %0d of slice %0d is not free", pointer, s));
     endfunction
 
+    // an even pointer that is free together with the next one, so the two differ in data bit 0 only
+    function int free_pair(int s);
+      bit free[int];
+      foreach (free_list[s][i])
+        free[free_list[s][i]] = 1'b1;
+      for (int p = POINTERS - 2; p >= 0; p -= 2)
+        if (free.exists(p) && free.exists(p + 1))
+          return p;
+      fail($sformatf("bench: slice %0d has no two free pointers that differ in bit 0", s));
+      return 0;
+    endfunction
+
     function void plan_enqueue(int s, int at, int q, int pointer, logic [HASH_W-1:0] hash,
                                          logic [LEN_W-1:0] length);
       enq_event_t event_data;
@@ -1823,6 +1835,34 @@ module snap_tb;
         reg_write(ADDR_CONTROL, 32'(1 << s));
       end
 
+      // the head is dequeued in the cycle the walker takes a corrupted link pointer that names the head, and
+      // since only the corrected pointer is compared nothing is skipped
+      for (int parity = 0; parity < 2; parity++) begin
+        int pair;
+        pair = free_pair(s);
+        take_specific_pointer(s, pair);
+        take_specific_pointer(s, pair + 1);
+        tm_list[s][10].push_back(pair + 1);
+        plan_enqueue(s, cycle + 1, 10, pair + 1, flow_hash(s, 10, 0), random_length());
+        ticks(2);
+        void'(tm_enqueue(s, cycle + 1, 10, flow_hash(s, 10, 1), random_length()));
+        ticks(4);
+        inject(s, 1'b0, 3, 1'b1);
+        tm_list[s][10].push_back(pair);
+        plan_enqueue(s, cycle + 1, 10, pair, flow_hash(s, 10, 2), random_length());
+        ticks(2);
+        void'(tm_enqueue(s, cycle + 1, 10, flow_hash(s, 10, 3), random_length()));
+        ticks(4);
+        trigger_now(s, 10, taken, parity);
+        e0 = first_read(s, taken);
+        void'(tm_dequeue(s, e0 + 2, 10));
+        wait_idle();
+        walk = walk_log[$];
+        if (walk.result.corrections != 1 || walk.result.visited != 4 || walk.result.skipped != 0)
+          fail("bench: the corrupted link pointer did not meet the dequeue of the head as intended");
+        drain_queue(s, 10);
+      end
+
       // double errors: node word, link word, the link word of tail_snap written after the capture
       void'(tm_enqueue(s, cycle + 1, 4, flow_hash(s, 4, 0), random_length()));
       ticks(2);
@@ -2055,6 +2095,34 @@ module snap_tb;
 
       sweep_queues();
       error_burst();
+
+      // the new head is a node of another queue, and the node after next is dequeued in the cycle the walker
+      // takes it from the link word, so the skip reaches the count at once or, with two nodes more, comes with
+      // the next read
+      for (int extra = 0; extra <= 2; extra += 2) begin
+        clear_all_suspect();
+        for (int t = 0; t < SLICES; t++) begin
+          add_fill(t, 14, 4 + extra, 0);
+          add_fill(t, 15, 7, 0);
+        end
+        run_fill();
+        for (int t = 0; t < SLICES; t++) begin
+          int other[$];
+          int taken;
+          int e0;
+          other = tm_list[t][15];
+          plan_dequeue(t, cycle + 1, 14, tm_list[t][14][0], other[0]);
+          ticks(4);
+          trigger_now(t, 14, taken, (t + extra / 2) & 1);
+          e0 = first_read(t, taken);
+          plan_dequeue(t, e0, 14, other[0], other[2]);
+          plan_dequeue(t, e0 + 2, 14, other[2], other[3]);
+          wait_idle();
+          walk = walk_log[$];
+          if (walk.result.visited != 2 + extra || walk.result.skipped != 1 || !walk.result.incomplete)
+            fail($sformatf("bench: slice %0d did not skip the raw link pointer on the walk's count", t));
+        end
+      end
 
       // a walk that ends on its count, with an enqueue applied in each cycle around the capture
       for (int offset = -2; offset <= 3; offset++) begin
