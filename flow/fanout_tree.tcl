@@ -49,7 +49,7 @@ proc build_fanout_tree {net buffer_name max_fanout prefix} {
 
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect
