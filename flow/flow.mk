@@ -1,4 +1,4 @@
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # kit-derived inputs
@@ -85,7 +85,7 @@ $(SLICE)/3_place.odb: $(SLICE)/5_place.odb flow/load.tcl flow/slice/settings.tcl
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/orfs/cts_pre.tcl flow/orfs/cts_post.tcl flow/slice/config.mk $(SLICE_SDC)
 	$(ORFS_SLICE) do-cts
 
-$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/orfs/fastroute.tcl
 	$(ORFS_SLICE) do-5_1_grt
 
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb

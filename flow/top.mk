@@ -1,6 +1,6 @@
 # The thread count is fixed so that runs repeat. TOP_CPUS (a taskset list)
 # pins them as well.
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 TOP_CPUS ?=
 TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 TOP_OPENROAD = $(TOP_PIN) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
@@ -99,13 +99,13 @@ $(TOP)/3_place.odb: $(TOP)/5_place.odb $(TOP_LOAD) flow/scan_stitch.tcl
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/orfs/cts_pre.tcl flow/orfs/cts_post.tcl flow/orfs/cts_trunk.tcl flow/top/config.mk $(TOP_SDC)
 	$(ORFS_TOP) do-cts
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/orfs/fastroute.tcl
 	$(ORFS_TOP) do-5_1_grt
 
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
 	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/orfs/final_pre.tcl
 	$(ORFS_TOP) do-finish
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds

@@ -1,4 +1,5 @@
-include = "signoff/snap_slice.limits.toml"
+# feed points from scripts/power_sources.tcl: the top's M6 crossings
+include = ["signoff/snap_slice.limits.toml", "signoff/snap_slice_power.toml"]
 design = "designs/snap_slice.json"
 
 [files]

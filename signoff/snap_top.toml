@@ -1,4 +1,5 @@
-include = "signoff/snap_top.limits.toml"
+# feed points from scripts/power_sources.tcl: bumps on a 50 um grid on M9
+include = ["signoff/snap_top.limits.toml", "signoff/snap_top_power.toml"]
 design = "designs/snap_top.json"
 
 [files]

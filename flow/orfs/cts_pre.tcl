@@ -34,3 +34,38 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "cts_pre: [llength $::snap_sram_clocks] SRAM and [llength $::snap_block_clocks] block clock pins held off the tree"
+
+# Each clock gate moves to the middle of its registers. Global placement
+# leaves the gates beside their enable logic, and the 64 row gates of the
+# state table then stood within 16 um of each other, so that their gated
+# clock nets crowded one spot beyond what detailed routing could resolve.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {!$count} {
+    continue
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr moved
+}
+detailed_placement
+check_placement
+puts "cts_pre: $moved clock gates moved to their registers"

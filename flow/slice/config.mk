@@ -41,7 +41,7 @@ export SNAP_FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_pre.tcl
 export POST_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_post.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
@@ -50,7 +50,7 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+export FASTROUTE_TCL = $(SNAP_ROOT)/flow/orfs/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

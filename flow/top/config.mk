@@ -57,7 +57,7 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
-export ROUTING_LAYER_ADJUSTMENT = 0.25
+export FASTROUTE_TCL = $(SNAP_ROOT)/flow/orfs/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
@@ -65,4 +65,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ADDITIONAL_GDS = $(SNAP_ROOT)/build/snap_slice/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram7.*
 export SKIP_REPORT_METRICS = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay -apply_ndr none
+export PRE_FINAL_REPORT_TCL = $(SNAP_ROOT)/flow/orfs/final_pre.tcl
