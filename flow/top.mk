@@ -13,7 +13,7 @@ SLICE_SPEF ?= $(SLICE)/6_final.spef
 
 # slice views from the routed slice, one session a corner
 SLICE_VIEW_STAGE = SNAP_ROOT=$(CURDIR) SNAP_LEVEL=snap_slice SNAP_SDC=$(CURDIR)/$(SLICE_SDC) \
-  SNAP_SETTINGS=$(CURDIR)/flow/slice/settings.tcl SLICE_ODB=$(CURDIR)/$(SLICE_FINAL) SLICE_SPEF=$(CURDIR)/$(SLICE_SPEF) \
+  SNAP_SETTINGS=$(CURDIR)/flow/slice/settings.tcl SLICE_ODB=$(CURDIR)/$(SLICE_FINAL) SLICE_SPEF=$(if $(SLICE_SPEF),$(CURDIR)/$(SLICE_SPEF)) \
   SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS)
 
 .PHONY: abstract-slice synth-top floorplan-top pdn-top place-top

@@ -40,9 +40,40 @@ The fix moves every clock gate to the centre of its registers before the
 tree is built (``flow/orfs/cts_pre.tcl``), and builds the tree without the
 non-default rule (``-apply_ndr none``).
 
-slice-route-2
--------------
+slice-route-2: the gates moved, still no convergence
+----------------------------------------------------
 
 With the gates moved, global routing needed no extra iteration and ended
 with no overflow (23.2% of the M2 to M5 resources), and setup at global route
-was +64.9 ps.
+was +64.9 ps. A trial of detailed routing on this database ran its first pass
+2.4 times faster (60% in 8.6 minutes), but ended the pass with 36,999
+violations, most of them on M2, and the second pass brought only 33,000:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Short                0   5989    352   1909     35   1422     11     18
+    eolKeepOut           0   9546      0   3285      0   2846      0     57
+
+The log showed why M2 was so full while M5 carried 3.9% of its resources:
+
+::
+
+    [INFO GRT-0022] Global adjustment: 0%
+
+The platform sets its layer adjustment (0.25) in the flow's FASTROUTE_TCL,
+which only the flow's own floorplan stage reads, and the floorplan here is
+the project's own. Global routing had therefore planned every track of M2.
+
+slice-route-3: adjustments find the hot spot
+--------------------------------------------
+
+With 0.5 on M2 and 0.4 on M3 (``flow/orfs/fastroute.tcl``, as the flow's
+PRE_GLOBAL_ROUTE_TCL), global routing failed with 2,541 overflows after its
+30 extra iterations (``GRT-0116``), and trials with 0.35 and 0.3, and with
+0.25 on every layer, also needed extra iterations. The congestion report put
+the overflow in a band from x = 30 to 60 um at every height, where placement
+had packed the state table at the placer's 0.62 target. The standard cells
+fill only about a third of the core beside the macros (3,621 um2 in
+11,259 um2), so the target was lowered to 0.45, which spreads them over the
+free area, and the adjustment is the platform's 0.25 on every layer.

@@ -109,6 +109,14 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max $core_scan_budget $test_controls
 set_input_delay {*}$outside -min 0 $test_controls
 
+# In the flow the test controls are left free only so that shift paths get
+# hold repair. Both sign-off modes hold them constant, so their setup paths
+# into the slices' scan_en pins are no constraint, and repair would only
+# chase them.
+if {$::sdc_mode eq "flow"} {
+  set_false_path -setup -from $test_controls
+}
+
 # The reset ports are asynchronous and each meets a two-flop synchronizer, so
 # they are bounded to one clk_core period instead of timed against a clock.
 set reset_ports [get_ports {rst_core_n rst_ring_n}]

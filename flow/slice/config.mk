@@ -50,7 +50,7 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
-export FASTROUTE_TCL = $(SNAP_ROOT)/flow/orfs/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SNAP_ROOT)/flow/orfs/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

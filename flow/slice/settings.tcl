@@ -28,7 +28,10 @@ set scan_exclude {}
 set scan_chains {clk_core 4}
 
 # placement
-set place_density 0.62
+# The logic fills about a third of the core beside the macros. A target of
+# 0.62 packed the state table so tightly that detailed routing did not
+# converge, so the cells are spread over the free area.
+set place_density 0.45
 set max_fanout 24
 set fanout_buffer BUFx4_ASAP7_75t_L
 

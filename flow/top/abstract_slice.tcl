@@ -29,7 +29,7 @@ if {[string match *set_driving_cell* $constraints]} {
 }
 
 # parasitics of the routed slice
-if {[info exists ::env(SLICE_SPEF)]} {
+if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
   read_spef $::env(SLICE_SPEF)
   report_parasitic_annotation
 } else {
