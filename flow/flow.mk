@@ -1,4 +1,5 @@
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 12
 OPENROAD_RUN = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # kit-derived inputs
@@ -89,7 +90,7 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb flow/orfs/fastroute.tcl
 	$(ORFS_SLICE) do-5_1_grt
 
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb
-	$(ORFS_SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_SLICE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 	$(ORFS_SLICE) do-finish

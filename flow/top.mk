@@ -103,7 +103,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/orfs/fastroute.tcl
 	$(ORFS_TOP) do-5_1_grt
 
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
-	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/6_final.odb: $(TOP)/5_route.odb flow/orfs/final_pre.tcl
 	$(ORFS_TOP) do-finish

@@ -77,3 +77,30 @@ had packed the state table at the placer's 0.62 target. The standard cells
 fill only about a third of the core beside the macros (3,621 um2 in
 11,259 um2), so the target was lowered to 0.45, which spreads them over the
 free area, and the adjustment is the platform's 0.25 on every layer.
+
+slice-route-4: spread placement, no derating on M4
+--------------------------------------------------
+
+Placed at the 0.45 target, the slice met setup with +90.5 ps (ideal clocks)
+against +171.9 ps at 0.62, and after the tree and its repair +52.6 ps setup
+and +14.9 ps hold. Global routing with 0.25 on every layer still ended with
+213 overflows, 199 of them on M4:
+
+::
+
+    M4              311617        121109           38.86%             5 /  0 / 199
+    Total          1322198        540232           40.86%             7 /  2 / 213
+
+Every SRAM pin sits on M4 at the macros' west edges, so the pin channels need
+all of M4. With no adjustment on M4 and 0.25 on the others, global routing
+cleared its overflow in four extra iterations:
+
+::
+
+    M2              308214        146692           47.59%             0 /  0 /  0
+    M4              418784        144890           34.60%             0 /  0 /  0
+    Total          1429365        510396           35.71%             0 /  0 /  0
+
+Repair at global route inserted 341 hold buffers and left +12.0 ps of setup.
+The trials of the adjustment ran side by side on copies of the clock tree
+database; the one adopted is ``flow/orfs/fastroute.tcl``.
