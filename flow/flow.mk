@@ -97,3 +97,6 @@ $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 	$(ORFS_SLICE) do-gds
+
+$(SLICE)/6_final.png: $(SLICE)/6_final.odb flow/picture.py
+	klayout -zz -rd definition=$(SLICE)/6_final.def -rd image=$@ -r flow/picture.py

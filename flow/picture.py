@@ -17,6 +17,9 @@ lefs = [
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.join(lef_dir, name) for name in lefs]
+# a hardened block's abstract, given with -rd block_lef=
+if "block_lef" in globals():
+    options.lefdef_config.lef_files.append(block_lef)
 options.lefdef_config.macro_resolution_mode = 1
 
 view = lay.LayoutView()

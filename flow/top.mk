@@ -110,3 +110,6 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb flow/orfs/final_pre.tcl
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	$(ORFS_TOP) do-gds
+
+$(TOP)/6_final.png: $(TOP)/6_final.odb flow/picture.py
+	klayout -zz -rd definition=$(TOP)/6_final.def -rd block_lef=$(SLICE_VIEWS)/snap_slice.lef -rd image=$@ -r flow/picture.py

@@ -2,10 +2,13 @@ Runs
 ====
 
 Every run is at the slow corner (SS, 0.63 V, 100 C) with the flow's SDC, 30 ps
-of setup uncertainty and a 5% derate, on 6 threads (slice) or 4 (top). Slack
-is with ideal clocks, since no run has reached the clock tree. Area is the
-standard-cell area without taps and macros. Hold is at the fast corner before
-repair. Overflow and DRC counts wait for global and detailed routing.
+of setup uncertainty and a 5% derate. The placement runs used 6 threads
+(slice) or 4 (top) with ideal clocks; from ``slice-route-1`` on, the slice
+runs on 8 threads and the top on 6, with detailed routing on 12. Area is the
+standard-cell area without taps and macros. Hold is at the fast corner, before
+repair at placement and after it from the clock tree on. Slack at global
+route is the flow's estimate from the global routes; the routed figures come
+from ``signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +113,43 @@ repair. Overflow and DRC counts wait for global and detailed routing.
      -
      - 2,491
      - `top_place.rst`
+   * - ``slice-route-1``
+     - slice
+     - detailed route, stopped
+     - +62.6 (global route)
+     -
+     - +12.3 (tree)
+     - 0
+     - 37,055 at 80% of the first pass
+     -
+     - `slice_route.rst`
+   * - ``slice-route-2``
+     - slice
+     - detailed route trial, stopped
+     - +64.9 (global route)
+     -
+     - +12.2 (tree)
+     - 0
+     - 36,999 after the first pass
+     -
+     - `slice_route.rst`
+   * - ``slice-route-3``
+     - slice
+     - global route, failed
+     -
+     -
+     -
+     - 2,541
+     -
+     -
+     - `slice_route.rst`
+   * - ``slice-route-4``
+     - slice
+     - GDS
+     - +12.0 (global route)
+     -
+     - +14.9 (tree)
+     - 0
+     - 1 (a short at an SRAM pin)
+     -
+     - `slice_route.rst`

@@ -104,3 +104,56 @@ cleared its overflow in four extra iterations:
 Repair at global route inserted 341 hold buffers and left +12.0 ps of setup.
 The trials of the adjustment ran side by side on copies of the clock tree
 database; the one adopted is ``flow/orfs/fastroute.tcl``.
+
+Detailed routing took eleven minutes to one violation, 16,489 after the first
+pass, then 5,942, 1,030 and 278. The one left is a short on M4 at an SRAM pin:
+
+::
+
+    violation type: Short
+      srcs: net:_1492_ inst:u_node_memory.g_bank\[2\].u_sram/u_macro
+      bbox = (76.5970, 97.5840) - (76.6640, 97.6080) on Layer M4
+
+Sign-off of slice-route-4
+-------------------------
+
+``signoff run signoff/snap_slice.toml`` (1,514 s on 4 jobs) gave SIGNOFF
+FAIL with 20 checks passed. The misses stand in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -55.3 ps at SS in ``func``, 7 of 8,246 endpoints
+     - row clock gate enables of the state table; the gates, moved to their
+       registers, are clocked at 146 ps against 280 ps at the registers
+   * - electrical
+     - 117 pins over the 320 ps slew limit at SS (worst 424 ps)
+     - placement buffers of the state table driving the spread rows
+   * - clocks
+     - clock slew 74.8 ps at TT at 40 of 3,775 pins (at most 60)
+     - leaves of the state table's gated trees
+   * - routing
+     - one M4 short at an SRAM pin
+     - as above
+   * - rtl
+     - ``exp_data[60]`` and ``exp_data[61]`` differ in cycle 0 of the random
+       runs; every other point proved or matched
+     - not settled
+   * - gatesim, power, ir
+     - every bench run fails on both netlists (a walk ends after one node
+       with the ``incomplete`` flag); power and drop need the workload on
+       the final netlist
+     - not settled; the ``rtl`` check finds the netlist equal to the RTL,
+       which points at the simulation of the gated clocks
+   * - record
+     - ``runs/signoff.csv`` has no row yet
+     - a full run is recorded once it passes
+
+Figures: hold +5.5 ps at FF, setup in ``shift`` +5,478 ps, clock latency
+263.6 ps and skew 62.4 ps (``signoff`` counts only the slice's registers),
+23,049 logic cells, 302,312 um of wire. The layout picture is
+``snap_slice_route.png``.

@@ -43,20 +43,40 @@ signed off yet, so the design is **not signed off**. The open items stand in
 ## Building
 
 The project needs the machine's tools: OpenROAD-flow-scripts at
-`$FLOW_HOME`, Yosys, OpenROAD, Verilator, KLayout and the `signoff` command,
-which is the project's sign-off. Only `SIGNOFF PASS` from it is signed off.
-`make model` also installs Rumur (Debian package `rumur`).
+`$FLOW_HOME`, Yosys, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog,
+KLayout and the `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` from it is signed off. `make model` also installs Rumur
+(Debian package `rumur`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: `signoff` lock, design, bench and mutants at both levels, the slice through placement, the floorplan and scan check, and `signoff --early` at both levels |
-| `make place-slice` | slice synthesis, floorplan, power grid, scan swap and placement into `build/snap_slice` |
-| `make abstract-slice place-top` | slice views, then the top through placement into `build/snap_top` |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants at both levels, the slice through placement, the floorplan and scan check, the own checks' bad-input tests, and `signoff --early` at both levels |
+| `make -k signoff` | every level from a clean checkout to GDS, `signoff run` at the slice and then the top, and the project's own checks (below); `-k` keeps one miss from hiding the others |
+| `make gds-slice` | the slice through synthesis, floorplan, power grid, scan swap, placement, scan stitching, clock tree, routing, fill and GDS in `build/snap_slice` |
+| `make views-slice gds-top` | the slice's LEF and one Liberty view a corner (each in a session of its own), then the top to GDS in `build/snap_top` |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make timing-modes` | setup slack of both placed levels in the `func` and `shift` sign-off modes |
 
+The project's own checks cover what `signoff` does not measure. Each fails
+when it cannot run, and each was seen to fail on a bad input.
+
+| target | script | checks |
+| --- | --- | --- |
+| `flat-timing` | `scripts/flat_timing.tcl` | setup and hold of the top with every slice flat (both final netlists, each slice's SPEF by instance), every mode and corner; insertion from `clk_core` to every register and SRAM clock pin (595 ps) and the skew over them (100 ps) |
+| `scan-shift` | `scripts/scan_shift.sh` | a pattern shifted through every chain of both final netlists, each chain's length and polarity |
+| `reset-xsim` | `scripts/reset_xsim.sh` | four-state simulation in Icarus from all-X flops and SRAM words: no control output unknown after reset |
+| `check-final-slice`, `check-final-top` | `scripts/check_floorplan.tcl`, `scripts/check_channels.tcl` | utilization at the start, macros, pins, routing layers, scan chains, channels between slices |
+| `check-slvt` | `scripts/check_slvt.tcl` | SLVT share of the cells at each level (32%) |
+| `check-drop` | `scripts/check_drop.py` | the drop of top and slice together from the two sign-off reports (2.5%) |
+| `power-sources` | `scripts/power_sources.tcl` | the committed feed points (`signoff/*_power.toml`) against the top's grid |
+
+`make test-checks` (in CI), `make test-sims` and `make test-flat-timing` run
+the bad inputs.
+
 `build/` should be a link to a folder outside the checkout, for example
-`ln -s /var/cache/snap-build build`.
+`ln -s /var/cache/snap-build build`. Thread counts are fixed (8 for the
+slice's stages, 6 for the top's, 12 for detailed routing) so that runs
+repeat.
 
 ## Documents
 
