@@ -283,35 +283,57 @@ proc clock_port {inst} {
   return ""
 }
 
+# the next scan flop (or "out" for a scan output) reached from a net through
+# buffers and inverters; functional loads of the same net are passed over
+proc next_on_chain {net depth} {
+  if {[llength [lsearch -all -glob [lmap port [$net getBTerms] {$port getName}] scan_out*]]} {
+    return out
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      return block
+    }
+  }
+  if {$depth >= 64} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![passes_through $inst]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        set found [next_on_chain [$term getNet] [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # flops of the chain that starts at a scan input port
 proc trace_chain {bterm} {
   set flops {}
   set net [$bterm getNet]
   for {set steps 0} {$net ne "NULL" && $steps < 100000} {incr steps} {
-    if {[llength [lsearch -all -glob [lmap port [$net getBTerms] {$port getName}] scan_out*]]} {
+    set next [next_on_chain $net 0]
+    if {$next eq "out"} {
       return [list $flops 1]
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend flops $inst
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[passes_through $inst]} {
-        foreach term [$inst getITerms] {
-          if {[$term isOutputSignal]} {
-            set next [$term getNet]
-          }
-        }
-        break
-      }
+    if {$next eq "block"} {
+      return [list $flops 2]
     }
-    set net $next
+    if {$next eq "" || $next in $flops} {
+      return [list $flops 0]
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
   }
   return [list $flops 0]
 }
@@ -341,8 +363,13 @@ if {!$stitched} {
       continue
     }
     lassign [trace_chain $bterm] flops ends
+    if {$ends == 2} {
+      note "the chain from [$bterm getName] enters a hardened block after [llength $flops] flops, and is checked at the block's level"
+      continue
+    }
     if {!$ends} {
-      fail "the chain from [$bterm getName] reaches no scan output"
+      set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "the port"}]
+      fail "the chain from [$bterm getName] reaches no scan output ([llength $flops] flops, last $last)"
     }
     if {![llength $flops]} {
       continue

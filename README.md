@@ -9,36 +9,57 @@ design is four identical `snap_slice` partitions under a shared `snap_top`, on
 ASAP7 with the current SRAM release (58 macros: ten 128x64 and four 256x32 a
 slice, two 256x32 at the top), to close at 900 MHz at SS (0.63 V, 100 C).
 
-![placed slice](runs/snap_slice_place.png)
-
-The placed slice (run `slice-place-4`): six node banks in the north band, two
-node banks and the two scratch banks in the south band, the four link banks
-at the west end, in facing pairs around their pin channels.
-
 ## State
 
-The design is at its trial netlist: full RTL at both levels, the testbench
-passing, and both levels placed. Nothing is clock-tree synthesized, routed or
-signed off yet, so the design is **not signed off**. The open items stand in
-`signoff/pending`.
+Both levels have been taken through the whole flow once: scan chains
+stitched by location, clock trees, detailed routing, fill and GDS, the
+slice's LEF and one Liberty view a corner, and a full `signoff run` at each
+level. The design is **not signed off**: the slice's run ends in SIGNOFF FAIL
+with 20 checks passing, and every miss stands in `signoff/pending` with its
+figure. The largest are the bench failing on the gate-level netlists
+(which also stops power and drop), the top's clock insertion, and the
+setup and slew misses in the slice's state table.
+
+![routed slice](runs/snap_slice_route.png)
+
+The routed slice (run `slice-route-4`): six node banks in the north band,
+two node banks and the two scratch banks in the south band, the four link
+banks at the west end.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | walk rate | at most 200 cycles per 100 nodes | 200 | bench `workload` (RTL) |
 | enqueue visibility | at most 5 cycles | 0 | bench `workload` (RTL) |
 | stream rate under overload | one record a cycle | 100 records per 100 cycles | bench `overload` (RTL) |
-| slice cells | 25,000 planned | 28,021 synthesized, 25,348 placed (taps aside) | `slice-place-4` |
+| slice cells | 25,000 planned | 28,007 synthesized, 23,049 logic cells routed | `slice-route-4` |
 | top cells of its own | 14,000 planned | 19,792 synthesized (open) | `top-place-4` |
-| slice setup at SS, placed, ideal clocks | within 55 ps of met | +153.9 ps (`func`), +5,487 ps (`shift`) | `slice-place-4`, `make timing-modes` |
-| top setup at SS, placed, ideal clocks | within 55 ps of met | +86.5 ps (`func`), +5,530 ps (`shift`) | `top-place-4`, `make timing-modes` |
-| slice utilization at the start | 53% | 53.1% | `slice-place-4` |
-| top utilization at the start | 53% | 74.8% with the slices (open: the slices alone fill 71% of the planned outline) | `top-place-4` |
-| channels between slices | at most 12 um | 10.8 um | `top-place-4` |
-| SLVT share | at most 32% of cells | slice 18.6%, top 30.8% | `slice-place-4`, `top-place-4` |
-| insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| static IR drop | 2.5% (top 1.5, slice 1.0) | not measured | |
-| coverage | 90% of lines and branches | passes at the top | `signoff --only coverage` |
-| mutants | 85% of all, 70% of control | top 28 of 30 and 19 of 20, slice 29 of 30 and 18 of 20 | `signoff --only mutants` (CI) |
+| slice setup and hold, routed | met at SS and FF | setup -55.3 ps (`func`, SS), +5,478 ps (`shift`); hold +5.5 ps (FF) | `slice-route-4`, `signoff` |
+| slice clock tree | at most 300 ps from the pin, 60 ps skew | 326.1 ps (slow view), skew 62.4 ps (`signoff`, registers only) | `slice-route-4` |
+| slice utilization at the start | 53% | 53.1% | `slice-route-4` |
+| top utilization at the start | 53% | 74.8% with the slices (open: the slices alone fill 71% of the planned outline) | `top-route-1` |
+| channels between slices | at most 12 um | 10.8 um | `top-route-1` |
+| SLVT share | at most 32% of cells | see `make check-slvt` | `slice-route-4`, `top-route-1` |
+| insertion delay, skew (flat) | 595 ps, 100 ps | about 825 ps at SS from the port (open) | `top-route-1`, `cts_post` |
+| static IR drop | 2.5% (top 1.5, slice 1.0) | not measured: the workload fails on the final netlist | |
+| scan chains | 4 a slice, 2 + 1 at the top, under about 1,000 flops, within 10% | slice 943 to 944; top 1,468 and 1,469 (open), 176 on `clk_ring` | `scan-shift` on both final netlists |
+| coverage | 90% of lines and branches | top 99.35% and 98.91%, slice 98.97% and 98.70% | `signoff --only coverage` (CI) |
+| mutants | 85% of all, 70% of control | top 28 of 30 and 19 of 20, slice 30 of 30 and 20 of 20 | `signoff --only mutants` (CI) |
+
+Power figures rest on the derived SRAM views (0.889 pJ and 0.667 pJ an
+edge), which are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit `6935169`. Later RTL changes need a reason from a
+report, a review or a failing test, written in the commit. The outlines are:
+
+| partition | die (um) | derivation |
+| --- | --- | --- |
+| `snap_slice` | 149.904 x 112.320 | 3,621.1 um2 of cells with scan and 5,016.0 um2 of macros at 53% give 16,296 um2 of core; the plan's 150 x 112 aspect scaled to it, plus 1.08 um margins, on the 0.432 x 0.54 um grid (core 147.744 x 110.160 um, 53.1%) |
+| `snap_top` | 190.080 x 500.040 | 6 um west strip + 149.904 um slice + 10.8 um channel + 24 um east strip wide; four slices and three 10.8 um channels (10 um rounded to the row grid, within 12 um) plus a 16 um north band tall |
+
+The top cannot start at 53%: with these channels the four slices alone fill
+71% of its core, which stands in `signoff/pending`.
 
 ## Building
 
