@@ -38,10 +38,12 @@ banks at the west end.
 | slice utilization at the start | 53% | 53.1% | `slice-route-4` |
 | top utilization at the start | 53% | 74.8% with the slices (open: the slices alone fill 71% of the planned outline) | `top-route-1` |
 | channels between slices | at most 12 um | 10.8 um | `top-route-1` |
-| SLVT share | at most 32% of cells | see `make check-slvt` | `slice-route-4`, `top-route-1` |
-| insertion delay, skew (flat) | 595 ps, 100 ps | about 825 ps at SS from the port (open) | `top-route-1`, `cts_post` |
+| SLVT share | at most 32% of cells | slice 16.1%, top 28.4% | `slice-route-4`, `top-route-1`, `make check-slvt` |
+| flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup -119.0 ps and hold -70.5 ps at SS (`func`), insertion 877.5 ps and skew 210.1 ps at SS, 547.5 ps and 132.0 ps at FF (open) | `top-route-1` with `slice-route-4`, `make flat-timing` |
+| top setup and hold, routed | met at SS and FF | setup -80.9 ps (`func`, SS, scan input into a slice), hold -14.3 ps (FF) | `top-route-1`, `signoff` |
+| reset with all flops unknown | no control output unknown | passes at both levels | `make reset-xsim` on the final netlists |
 | static IR drop | 2.5% (top 1.5, slice 1.0) | not measured: the workload fails on the final netlist | |
-| scan chains | 4 a slice, 2 + 1 at the top, under about 1,000 flops, within 10% | slice 943 to 944; top 1,468 and 1,469 (open), 176 on `clk_ring` | `scan-shift` on both final netlists |
+| scan chains | 4 a slice, 2 + 1 at the top, under about 1,000 flops, within 10% | slice 943 to 944; top 1,468 and 1,469 (open), 176 on `clk_ring` | `make scan-shift`, `make check-final-top` |
 | coverage | 90% of lines and branches | top 99.35% and 98.91%, slice 98.97% and 98.70% | `signoff --only coverage` (CI) |
 | mutants | 85% of all, 70% of control | top 28 of 30 and 19 of 20, slice 30 of 30 and 20 of 20 | `signoff --only mutants` (CI) |
 
