@@ -153,3 +153,13 @@ from ``signoff``.
      - 1 (a short at an SRAM pin)
      -
      - `slice_route.rst`
+   * - ``top-route-1``
+     - top
+     - GDS
+     - -260.9 (tree); -80.9 (``func``, routed)
+     -
+     - +13.3 (tree); -14.3 (routed, FF)
+     - 0
+     - 0
+     -
+     - `top_route.rst`

@@ -54,4 +54,39 @@ routing ended with no violation.
 Sign-off
 --------
 
-See the table of runs and the README for the sign-off figures of this run.
+``signoff run signoff/snap_top.toml`` on this run (2,668 s on 8 jobs, DRC on
+204 of 1,020 windows) gave SIGNOFF FAIL with 24 checks passing: placement, size,
+structure, design, equiv, parasitics, corners, grid, bench, routing, macros,
+exceptions, constrained, sdc, gatesim (the slices as RTL), coverage, power,
+rtl, lvs, drc, ir (fed at the 40 bumps a net) and mutants. Power at the top is
+6.78 mW without the slices (their own run gives none yet), with 1.199 mW of
+internal power in each 256x32 SRAM from the derived views (estimates); the
+drop is 1.00% (7.0 mV) against 1.5%. It missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup -80.9 ps at SS from ``scan_in[3]`` into ``u_slice0``; hold
+       -14.3 ps at FF from ``scan_in[17]`` into the first flop of chain 17
+   * - electrical
+     - 3 pins over the 320 ps slew limit (worst 384 ps)
+   * - clocks
+     - port register skew 66.8 ps against 55.6 ps (the stream's registers)
+   * - crossings
+     - 80 crossings unlisted; with the six entries now in the configuration
+       a run of the check alone passes
+   * - levels
+     - the slice's own run says FAIL
+   * - record
+     - no row in ``runs/signoff.csv`` yet
+
+Flat timing (``make flat-timing``) on this run with ``slice-route-4``:
+
+.. include:: flat_timing_top_route_1.txt
+   :literal:
+
+The own scan shift passes through all 19 chains of the final netlists (176 to
+1,469 flops), and the four-state reset simulation passes at both levels.
