@@ -20,7 +20,9 @@ SLICE_VIEW_STAGE = SNAP_ROOT=$(CURDIR) SNAP_LEVEL=snap_slice SNAP_SDC=$(CURDIR)/
 
 abstract-slice: $(SLICE_VIEWS)/snap_slice.lef
 
-$(SLICE_VIEWS)/snap_slice.lef: $(SLICE_FINAL) $(SLICE_SDC) flow/top/abstract_slice.tcl $(SRAM_VIEWS)
+$(eval $(call stamp_rule,slice_views,$(SLICE_SDC) flow/top/abstract_slice.tcl flow/slice/settings.tcl,$(TOP_THREADS)))
+
+$(SLICE_VIEWS)/snap_slice.lef: $(SLICE_FINAL) $(STAMPS)/slice_views $(SRAM_VIEWS)
 	mkdir -p $(SLICE_VIEWS)/logs
 	for corner in slow fast typical; do \
 	  VIEW_CORNER=$$corner $(SLICE_VIEW_STAGE) $(TOP_OPENROAD) flow/top/abstract_slice.tcl \
@@ -42,16 +44,19 @@ ORFS_TOP = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth-top: $(TOP)/1_synth.odb
 
-$(TOP)/1_2_yosys.v: $(wildcard rtl/*.sv) $(TOP_SDC) flow/top/config.mk $(SRAM_VIEWS) $(wildcard $(SLICE_VIEWS)/snap_slice_slow.lib)
+$(eval $(call stamp_rule,top_synth,$(sort $(wildcard rtl/*.sv)) $(TOP_SDC) flow/top/config.mk,$(ASAP7_DONT_USE)))
+
+$(TOP)/1_2_yosys.v: $(STAMPS)/top_synth $(SRAM_VIEWS) $(wildcard $(SLICE_VIEWS)/snap_slice_slow.lib)
 	$(ORFS_TOP) $(CURDIR)/$@
 
 # the kit's permitted macros and the hardened slice
 TOP_MACRO_LIST := build/macros/permitted_top.txt
 
 $(TOP_MACRO_LIST): $(MACRO_LIST)
+	mkdir -p $(dir $@)
 	{ cat $<; echo snap_slice; } > $@
 
-$(TOP)/1_2_yosys.checked: $(TOP)/1_2_yosys.v $(TOP_MACRO_LIST) flow/check_macros.tcl
+$(TOP)/1_2_yosys.checked: $(TOP)/1_2_yosys.v $(TOP_MACRO_LIST) $(STAMPS)/check_macros
 	tclsh flow/check_macros.tcl $< $(TOP_MACRO_LIST)
 	touch $@
 
@@ -67,19 +72,27 @@ floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/5_place.odb $(TOP)/5_place.png
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP_LOAD) flow/top/floorplan.tcl $(TOP_SDC)
+$(eval $(call stamp_rule,top_floorplan,$(TOP_LOAD) flow/top/floorplan.tcl $(TOP_SDC),$(TOP_THREADS)))
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(STAMPS)/top_floorplan
 	$(TOP_STAGE) $(TOP_OPENROAD) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(TOP_LOAD) flow/top/pdn.tcl
+$(eval $(call stamp_rule,top_pdn,$(TOP_LOAD) flow/top/pdn.tcl,$(TOP_THREADS)))
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(STAMPS)/top_pdn
 	$(TOP_STAGE) $(TOP_OPENROAD) flow/top/pdn.tcl 2>&1 | tee $(TOP)/logs/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(TOP_LOAD) flow/scan_swap.tcl
+$(eval $(call stamp_rule,top_scan,$(TOP_LOAD) flow/scan_swap.tcl,$(TOP_THREADS)))
+
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(STAMPS)/top_scan
 	$(TOP_STAGE) $(TOP_OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(TOP)/logs/4_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(TOP_LOAD) flow/top/place.tcl flow/fanout_tree.tcl $(TOP_SDC)
+$(eval $(call stamp_rule,top_place,$(TOP_LOAD) flow/top/place.tcl flow/fanout_tree.tcl $(TOP_SDC),$(TOP_THREADS)))
+
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(STAMPS)/top_place
 	$(TOP_STAGE) $(TOP_OPENROAD) flow/top/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/5_place.png: $(TOP)/5_place.odb flow/picture.py
+$(TOP)/5_place.png: $(TOP)/5_place.odb $(STAMPS)/picture
 	klayout -zz -rd definition=$(TOP)/5_place.def -rd image=$@ -r flow/picture.py
 
 # scan chains stitched by location, then the flow's own stages from the clock
@@ -93,23 +106,33 @@ route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
-$(TOP)/3_place.odb: $(TOP)/5_place.odb $(TOP_LOAD) flow/scan_stitch.tcl
+$(eval $(call stamp_rule,top_stitch,$(TOP_LOAD) flow/scan_stitch.tcl,$(TOP_THREADS)))
+
+$(TOP)/3_place.odb: $(TOP)/5_place.odb $(STAMPS)/top_stitch
 	$(TOP_STAGE) $(TOP_OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(TOP)/logs/3_stitch.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/orfs/cts_pre.tcl flow/orfs/cts_post.tcl flow/orfs/cts_trunk.tcl flow/top/config.mk $(TOP_SDC)
+$(eval $(call stamp_rule,top_cts,flow/orfs/cts_pre.tcl flow/orfs/cts_post.tcl flow/orfs/cts_trunk.tcl flow/top/config.mk $(TOP_LOAD) $(TOP_SDC),$(TOP_THREADS)))
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(STAMPS)/top_cts
 	$(ORFS_TOP) do-cts
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/orfs/fastroute.tcl
+$(eval $(call stamp_rule,top_grt,flow/orfs/fastroute.tcl,$(TOP_THREADS)))
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(STAMPS)/top_grt
 	$(ORFS_TOP) do-5_1_grt
 
-$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+$(eval $(call stamp_rule,top_route,,$(ROUTE_THREADS)))
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/top_route
 	$(ORFS_TOP) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/orfs/final_pre.tcl
+$(eval $(call stamp_rule,top_final,flow/orfs/final_pre.tcl))
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(STAMPS)/top_final
 	$(ORFS_TOP) do-finish
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	$(ORFS_TOP) do-gds
 
-$(TOP)/6_final.png: $(TOP)/6_final.odb flow/picture.py
+$(TOP)/6_final.png: $(TOP)/6_final.odb $(STAMPS)/picture
 	klayout -zz -rd definition=$(TOP)/6_final.def -rd block_lef=$(SLICE_VIEWS)/snap_slice.lef -rd image=$@ -r flow/picture.py

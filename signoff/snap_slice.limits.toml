@@ -28,3 +28,8 @@ max = 200
 [[goal]]
 figure = "bench_enqueue_visible_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 149.904 x 112.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 16837.3

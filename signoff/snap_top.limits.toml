@@ -70,3 +70,8 @@ max = 200
 [[goal]]
 figure = "bench_enqueue_visible_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 190.080 x 500.040 um
+[[goal]]
+figure = "die_area_um2"
+max = 95047.7

@@ -19,11 +19,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline: the plan's aspect ratio, scaled to the start utilization
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set scale [expr {sqrt($core_area / ($plan_width * $plan_height))}]
-set die_width [expr {0.432 * round(($plan_width * $scale + 2 * $core_margin) / 0.432)}]
-set die_height [expr {0.54 * round(($plan_height * $scale + 2 * $core_margin) / 0.54)}]
+# outline fixed at RTL freeze; the specification derives it from the cell
+# area at the start utilization
+set die_width $die_size_x
+set die_height $die_size_y
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -67,8 +67,14 @@ if {$channel > $max_slice_channel} {
   error "floorplan: a channel of $channel um between slices is over $max_slice_channel um"
 }
 set column_top [expr {$column_y + 3 * $slice_pitch + $slice_height}]
-set die_width [snap_up [expr {$column_x + $slice_width + $slice_channel + $east_strip}] $x_grid]
-set die_height [snap_up [expr {$column_top + $north_band}] 0.54]
+# outline fixed at RTL freeze; the slices, channels and strips must fit it
+set die_width $die_size_x
+set die_height $die_size_y
+set need_width [snap_up [expr {$column_x + $slice_width + $slice_channel + $east_strip}] $x_grid]
+set need_height [snap_up [expr {$column_top + $north_band}] 0.54]
+if {$need_width > $die_width + 1e-6 || $need_height > $die_height + 1e-6} {
+  error "floorplan: the slices and strips need $need_width x $need_height um, over the fixed outline"
+}
 puts [format "floorplan: outline %.3f x %.3f um, slice %.3f x %.3f um, channels %.3f um" \
   $die_width $die_height $slice_width $slice_height $channel]
 
