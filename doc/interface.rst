@@ -159,17 +159,17 @@ Event and trigger buses are packed four slices wide, slice *s* in bits
      - bypasses the reset synchronizers for scan
    * - ``scan_in``
      - in
-     - 19
+     - 20
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 19
+     - 20
      -
      - scan chain outputs (tied low in the RTL, stitched after placement)
 
 Scan chains 0 to 15 are the slices' (slice *s* owns chains 4s to 4s+3), chains
-16 and 17 are the top's ``clk_core`` chains and chain 18 is the ``clk_ring``
+16 to 18 are the top's ``clk_core`` chains and chain 19 is the ``clk_ring``
 chain. ``scan_en`` and ``test_mode`` are 0 in functional operation.
 
 Slice ports

@@ -34,9 +34,9 @@ module snap_top
   input  logic                          scan_en,
   input  logic                          test_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [18:0]                   scan_in,
+  input  logic [19:0]                   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [18:0]                   scan_out
+  output logic [19:0]                   scan_out
 );
 
   logic                 core_rst_n;
@@ -382,6 +382,6 @@ module snap_top
   );
 
   // top chains, stitched after placement
-  assign scan_out[18:16] = '0;
+  assign scan_out[19:16] = '0;
 
 endmodule

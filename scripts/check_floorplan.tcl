@@ -39,7 +39,8 @@ set targets {
   snap_top {
     halo 2.0
     orientations {R0 MY}
-    chains {clk_core 2 clk_ring 1}
+    chains {clk_core 3 clk_ring 1}
+    block_chains {snap_slice clk_core}
     sides {enq_* left deq_* left trig_* left m_axis_* right ring_* top clk_* top rst_* top scan_* top test_mode top}
     mid_height {}
   }
@@ -317,6 +318,15 @@ proc next_on_chain {net depth} {
   return ""
 }
 
+proc chain_range {lengths} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {[llength $lengths] == 1} {
+    return "1 chain of $longest flops"
+  }
+  return "[llength $lengths] chains of $shortest to $longest flops"
+}
+
 # flops of the chain that starts at a scan input port
 proc trace_chain {bterm} {
   set flops {}
@@ -383,17 +393,66 @@ if {!$stitched} {
       dict incr on_chain [$flop getName]
     }
   }
+
+  # A hardened block's chains are traced in its own database, so that the
+  # top's chains of the same clock are balanced against them.
+  set block_lengths {}
+  if {[dict exists $target block_chains]} {
+    lassign [dict get $target block_chains] block_name block_clock
+    set block_database [file join $root build $block_name 6_final.odb]
+    if {[info exists ::env(SNAP_BLOCK_DB)]} {
+      set block_database $::env(SNAP_BLOCK_DB)
+    }
+    if {![file readable $block_database]} {
+      error "check_floorplan: cannot read $block_database for the chains of $block_name"
+    }
+    set block_db [odb::dbDatabase_create]
+    odb::read_db $block_db $block_database
+    set inner [[$block_db getChip] getBlock]
+    if {[$inner getName] ne $block_name} {
+      error "check_floorplan: $block_database holds [$inner getName], not $block_name"
+    }
+    foreach bterm [$inner getBTerms] {
+      if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [trace_chain $bterm] flops ends
+      if {$ends != 1 || ![llength $flops]} {
+        error "check_floorplan: the chain from $block_name's [$bterm getName] does not trace in $block_database"
+      }
+      set clocks [lsort -unique [lmap flop $flops {clock_port $flop}]]
+      if {$clocks ne $block_clock} {
+        error "check_floorplan: the chain from $block_name's [$bterm getName] is on $clocks, not $block_clock"
+      }
+      lappend block_lengths [llength $flops]
+    }
+    if {![llength $block_lengths]} {
+      error "check_floorplan: no scan chain traces in $block_database"
+    }
+    note "$block_name: [chain_range $block_lengths]"
+  }
+
+  # count, balance and length by clock
   dict for {clock count} [dict get $target chains] {
     set found [expr {[dict exists $lengths $clock] ? [dict get $lengths $clock] : {}}]
     if {[llength $found] != $count} {
       fail "$clock has [llength $found] scan chains, the target is $count"
+    }
+    if {![llength $found]} {
       continue
     }
+    note "$clock: [chain_range $found]"
     set longest [tcl::mathfunc::max {*}$found]
-    set shortest [tcl::mathfunc::min {*}$found]
-    note "$clock: $count chains of $shortest to $longest flops"
-    if {$longest - $shortest > 0.1 * $longest} {
-      fail "the $clock chains differ by more than 10% ($shortest to $longest flops)"
+    set all $found
+    set which "the $clock chains"
+    if {[llength $block_lengths] && $clock eq $block_clock} {
+      lappend all {*}$block_lengths
+      set which "the $clock chains with $block_name's"
+    }
+    set longest_all [tcl::mathfunc::max {*}$all]
+    set shortest_all [tcl::mathfunc::min {*}$all]
+    if {$longest_all - $shortest_all > 0.1 * $longest_all} {
+      fail "$which differ by more than 10% ($shortest_all to $longest_all flops)"
     }
     if {$longest >= 1000} {
       fail "a $clock chain holds $longest flops, 1000 or more"

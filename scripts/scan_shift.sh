@@ -10,7 +10,7 @@ level=${1:-}
 shift
 case $level in
   snap_slice) chains=4 ;;
-  snap_top) chains=19 ;;
+  snap_top) chains=20 ;;
   *) fail "unknown level '$level'" ;;
 esac
 limit=${SIM_TIMEOUT:-900}
@@ -81,15 +81,15 @@ fi
 [[ $(grep -c '^chain ' "$work/chains.txt") -eq $chains ]] || fail "the trace found $(grep -c '^chain ' "$work/chains.txt") of $chains chains"
 
 # Clocks follow the specification, section Test structure. The slice's four
-# chains and the top's chains 0 to 17 are on clk_core, chain 18 on clk_ring.
+# chains and the top's chains 0 to 18 are on clk_core, chain 19 on clk_ring.
 while read -r _ index length polarity clock first last; do
   expected=clk_core
-  [[ $level == snap_top && $index -eq 18 ]] && expected=clk_ring
+  [[ $level == snap_top && $index -eq 19 ]] && expected=clk_ring
   [[ $clock == "$expected" ]] || fail "chain $index is on $clock, not $expected"
 done < "$work/chains.txt"
 
 # stitch report, where the level has one
-report=$root/build/$level/reports/scan_chains.txt
+report=${SCAN_REPORT:-$root/build/$level/reports/scan_chains.txt}
 if [[ -f $report ]]; then
   while read -r index clock count _; do
     traced=$(awk -v k="$index" '$2 == k { print $3 }' "$work/chains.txt")
@@ -111,9 +111,10 @@ defines=()
 [[ $level == snap_top ]] && defines=(-DSNAP_TOP)
 sources=("$root"/tests/sim/scan_shift_tb.sv "${copies[@]}" "${cell_files[@]}" "$root"/models/fakeram7_128x64.sv "$root"/models/fakeram7_256x32.sv)
 
-# three threads at most, Verilator's build included
+# three threads by default, Verilator's build included
+threads=${SIM_THREADS:-3}
 if [[ $simulator == verilator ]]; then
-  timeout "$limit" verilator --binary --timing -j 3 -O1 -CFLAGS -O1 --x-initial unique \
+  timeout "$limit" verilator --binary --timing -j "$threads" -O1 -CFLAGS -O1 --x-initial unique \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module scan_shift_tb \
     --Mdir "$work/obj" -I"$work" "${defines[@]}" "${sources[@]}" > "$work/build.log" 2>&1 ||
     fail "verilator build failed or timed out (see $work/build.log)"

@@ -88,10 +88,10 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# scan: chains 0 to 17 on clk_core, chain 18 on clk_ring
+# scan: chains 0 to 18 on clk_core, chain 19 on clk_ring
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -99,10 +99,10 @@ set_input_delay {*}$outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
 set_output_delay {*}$outside -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[18]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[18]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[18]}]
+set_input_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring_outside -max $ring_scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[19]}]
 
 # scan_en and test_mode
 set test_controls [get_ports {scan_en test_mode}]
