@@ -173,15 +173,20 @@ because every slice issues its reads on credits of its export FIFO.
 Test structure
 --------------
 
-The design has full scan, with 19 chains: four in each slice and three at the
-top (two on ``clk_core`` and one on ``clk_ring``). No chain mixes clocks, the
-chains of one clock are balanced within 10%, and each holds fewer than about
-1,000 flops. Scan flops are ``SDFH`` cells, which have only an inverted
-output, so chains invert. The reset and crossing synchronizers are not in the
-chains, and no chain ends on a synchronizer's first stage. Clock gates are
-ICG cells behind ``snap_clock_gate``, with the test enable on ``scan_en``.
-The scan ports stand in the RTL, with outputs tied low, and the chains are
-stitched after placement.
+The design has full scan, with 20 chains: four in each slice and four at the
+top (three on ``clk_core`` and one on ``clk_ring``). Chains 0 to 15 pass
+through the slices, chains 16 to 18 are the top's ``clk_core`` chains and
+chain 19 is its ``clk_ring`` chain. No chain mixes clocks, the chains of one
+clock are balanced within 10%, with the slices' chains counted among the
+top's, and each holds fewer than about 1,000 flops. The top's own logic has
+2,937 ``clk_core`` scan flops, so three chains of 979 lie within 4% of the
+slices' 943 to 944, where two would hold 1,468 and 1,469. Scan flops are
+``SDFH`` cells, which have only an inverted output, so chains invert. The
+reset and crossing synchronizers are not in the chains, and no chain ends on a
+synchronizer's first stage. Clock gates are ICG cells behind
+``snap_clock_gate``, with the test enable on ``scan_en``. The scan ports stand
+in the RTL, with outputs tied low, and the chains are stitched after
+placement.
 
 Memories
 --------
@@ -356,3 +361,223 @@ prints ``FIGURE walk_cycles_per_100_nodes`` (goal at most 200) and
 for the power analysis. The walker's snapshot rule and the mirror's event
 rules are model-checked in Murphi (``make model``), described in the chapter
 Model checking.
+
+Latencies
+~~~~~~~~~
+
+Every latency that a user of the engine sees is given below, with
+``clk_core`` at 1.111 ns and ``clk_ring`` at 10 ns. An event, trigger or
+flit is counted in the cycle in which it is presented (valid high at the
+rising edge that ends the cycle), and a record in the cycle in which
+``m_axis_tvalid`` is first high with it. A cycle *k* after a reset release is
+the cycle after the *k*-th rising edge that samples the reset port high.
+
+The state table and the walker's reads are inside the slice, so the ports
+show them only against one another. The testbench places them from the rule
+that an event presented in cycle *t* is applied in cycle *t* + 1 (chapter
+Interface, section Event rules), which is therefore not measured on its own.
+The capture follows from the last enqueue that a walk still holds, and a read
+from the last dequeue of its node that the walk still counts as skipped. The
+reads of a later walk are marked by overflow records, whose distance from
+their reads is measured first. The record path of the top (the merger and
+the record buffer, 3 cycles from ``exp_valid`` of a slice to
+``m_axis_tvalid`` when the record buffer passes the record through) is seen
+only inside the figures that end on the stream.
+
+The figures were measured in the bench run of ``bench-latency-1`` on the RTL
+(runs ``test=races``, ``test=backpressure``, ``test=ring`` and
+``test=resets``). Each run compares its figures with the required ones and
+fails on any difference, or for a reset length on a shorter reset. The walk figures are measured on every slice and
+printed for slice 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - from
+     - to
+     - required
+     - measured
+   * - event to state table
+     - enqueue or dequeue presented (*t*)
+     - applied, seen by a capture or the walker in *t* + 1
+     - 1
+     - reference
+   * - ``latency_enqueue_walk``
+     - trigger accepted on the port (*a*)
+     - last cycle in which a presented enqueue is in the walk
+     - 2
+     - 2
+   * - ``latency_dequeue_walk``
+     - trigger accepted (*a*)
+     - last cycle in which a dequeue of the head keeps the node out of the
+       capture
+     - 2
+     - 2
+   * - ``latency_trigger_capture``
+     - trigger accepted (*a*)
+     - capture
+     - 3
+     - 3
+   * - ``latency_trigger_walk``
+     - trigger accepted (*a*)
+     - first read, capture in an odd cycle
+     - 4
+     - 4
+   * - ``latency_trigger_walk_even_capture``
+     - trigger accepted (*a*)
+     - first read, capture in an even cycle
+     - 5
+     - 5
+   * - ``latency_hop``
+     - read of a node
+     - read of the next node
+     - 2
+     - 2
+   * - ``latency_overflow_record``
+     - read of a node that collides
+     - its overflow record on the stream
+     - 8
+     - 8
+   * - ``latency_drain``
+     - read of the last node (walk end)
+     - first flow record on the stream
+     - 13
+     - 13
+   * - ``latency_drain_record``
+     - flow record on the stream
+     - next flow record of the same group of 16 buckets
+     - 1
+     - 1
+   * - ``latency_empty_walk``
+     - trigger accepted (*a*) for an empty queue
+     - its end record on the stream
+     - 9
+     - 9
+   * - ``latency_record_buffer``
+     - ``m_axis_tready`` high after a stall that filled the flop FIFO
+     - first record from the memory on the stream
+     - 5
+     - 5
+   * - ``latency_ring_access``
+     - request flit for this endpoint (ring cycle *r*)
+     - response flit on ``ring_out``
+     - 7 ring cycles
+     - 7
+   * - ``latency_ring_forward``
+     - flit of another endpoint
+     - the same flit on ``ring_out``
+     - 2 ring cycles
+     - 2
+   * - ``latency_core_reset_length``
+     - ``rst_core_n`` low
+     - ``rst_core_n`` high
+     - at least 72 ``clk_core`` cycles
+     - 72 applied
+   * - ``latency_ring_reset_length``
+     - ``rst_ring_n`` low
+     - ``rst_ring_n`` high
+     - at least 8 ``clk_ring`` cycles
+     - 8 applied
+   * - ``latency_core_release_trigger``
+     - ``rst_core_n`` high
+     - first cycle with ``trig_ready`` high
+     - cycle 3
+     - 3
+   * - ``latency_core_release_event``
+     - ``rst_core_n`` high
+     - first cycle in which an event is taken
+     - cycle 3
+     - 3
+   * - ``latency_ring_release_flit``
+     - ``rst_ring_n`` high
+     - first ring cycle in which a request flit is taken
+     - cycle 2
+     - 2
+
+A request for this endpoint that finds it holding no request, presented in
+ring cycle *r*, is answered in ring cycle *r* + 7 when no flit is presented
+in ring cycle *r* + 5, and otherwise in the first free slot after (section
+Register ring). The seven cycles are the input register, the request toggle,
+the two synchronizer stages of the acknowledge toggle, the cycle in which the
+endpoint confirms the match, the answer register and the output register. The
+core's part of the handshake ends at most five ``clk_core`` edges (5.6 ns)
+after the ring edge that toggles the request, so it always ends within that
+ring cycle and the count does not depend on the phase of the two clocks. No
+answer from the register block leaves sooner, and every run checks this on
+each answer.
+
+After the last node's scratch update the drain takes one valid bucket a cycle
+while its credits allow, so with the stream free the flow records of one
+group of 16 buckets leave in consecutive cycles.
+
+The reset lengths are the shortest that the testbench applies, after which
+every check of ``test=resets`` passed. A reset shorter than the minimum is
+not specified and is not tested.
+
+Test plan
+~~~~~~~~~
+
+Every run checks each walk's records against the reference model for the
+capture cycle that the cycle rules allow, the stream's protocol, every ring
+answer and, at quiet points, every register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - ``test=workload``
+     - all four slices walking while both event ports run at the full rate,
+       the two goal figures and the activity for the power analysis
+   * - ``test=overload``
+     - more than one record a cycle offered, the stream carrying one a cycle
+   * - ``test=races``
+     - dequeues meeting the walker, pointer reuse, enqueues around the
+       capture, scratch forwarding, long skips, and the walk latencies of
+       every slice
+   * - ``test=backpressure``
+     - ``m_axis_tready`` low for long stretches, single cycles and at random,
+       and the record buffer latency
+   * - ``test=secded``
+     - corrected and uncorrectable words, the injection rules and tail links
+       never written
+   * - ``test=protocol``
+     - protocol errors, the suspect and resync rules on every queue of every
+       slice, ``CONTROL`` and ``ERRORS``
+   * - ``test=triggers``
+     - both trigger sources, busy and idle slices, merges, a full pending
+       queue and code 4
+   * - ``test=ring``
+     - every register, busy answers, codes 2 to 4, forwarding, and the ring
+       latencies
+   * - ``test=resets``
+     - each reset alone and both together, in traffic and around ring
+       accesses, and the reset latencies
+
+A mutant that survives the runs is answered with a test when it changes what
+a port shows, and the rule it breaks is given in this chapter if the chapter
+Interface does not state it. A mutant that cannot change any port is argued
+here, case by case.
+
+Next value of ``acknowledge_seen`` inverted (``snap_ring_endpoint``)
+   The endpoint accepts a match of the toggles without confirming it a cycle
+   later, so it answers one ring cycle sooner. The ring access latency above
+   catches it in every run.
+
+Bit 0 of the walker's held drain state stuck at 0 (``snap_walker``)
+   A walk whose end record is not written in its first drain cycle falls back
+   to the walk state, which returns to the drain in the next cycle, so the
+   drain takes a bucket only every second cycle. The drain rate catches it in
+   ``test=races``, which measures every slice.
+
+``u_request_sync`` of the register block without its core reset (``snap_reg_block``)
+   This changes no port. While the core is in reset the register block's
+   capture, decode and answer registers are held in reset, so the
+   synchronizer is not read. The ring side sees the core reset through its
+   own synchronizer and clears the request toggle at most three ``clk_ring``
+   cycles after the reset leaves the core's synchronizer, and the
+   synchronizer follows the toggle within two ``clk_core`` cycles. At the
+   release of a reset of the minimum length it therefore holds 0 with or
+   without its reset. It differs only after a core reset of less than about
+   three ``clk_ring`` cycles, which is not specified.

@@ -31,8 +31,6 @@ interface snap_tb_if;
   logic [47:0] ring_out_data;
   logic scan_en;
   logic test_mode;
-  logic [18:0] scan_in;
-  logic [18:0] scan_out;
 
   // copies of the two-flop reset synchronizers and the slice register, to know when each reset acts
 
@@ -51,6 +49,30 @@ interface snap_tb_if;
   always @(posedge clk_ring) begin
     ring_sync1 <= rst_ring_n;
     ring_sync2 <= ring_sync1;
+  end
+
+  // rising edges that sampled each reset port low during its last reset, and high since its release
+  int core_edges_low;
+  int core_edges_high;
+  int ring_edges_low;
+  int ring_edges_high;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b0) begin
+      core_edges_low <= core_edges_high > 0 ? 1 : core_edges_low + 1;
+      core_edges_high <= 0;
+    end else begin
+      core_edges_high <= core_edges_high + 1;
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (rst_ring_n === 1'b0) begin
+      ring_edges_low <= ring_edges_high > 0 ? 1 : ring_edges_low + 1;
+      ring_edges_high <= 0;
+    end else begin
+      ring_edges_high <= ring_edges_high + 1;
+    end
   end
 
 endinterface
@@ -80,36 +102,81 @@ module snap_tb;
     forever #(5.0) bus.clk_ring = ~bus.clk_ring;
   end
 
+  // Inputs reach the design from module scope, 10 ps after each clock
+  // edge. Written through the virtual interface, Verilator left netlist
+  // logic fed only by inputs unevaluated at the next edge.
+  logic drive_rst_core_n;
+  logic drive_rst_ring_n;
+  logic [SLICES-1:0] drive_enq_valid;
+  logic [SLICES*QW-1:0] drive_enq_queue;
+  logic [SLICES*PTR_W-1:0] drive_enq_pointer;
+  logic [SLICES*HASH_W-1:0] drive_enq_hash;
+  logic [SLICES*LEN_W-1:0] drive_enq_length;
+  logic [SLICES-1:0] drive_deq_valid;
+  logic [SLICES*QW-1:0] drive_deq_queue;
+  logic [SLICES*PTR_W-1:0] drive_deq_pointer;
+  logic [SLICES*PTR_W-1:0] drive_deq_new_head;
+  logic drive_trig_valid;
+  logic [QW+1:0] drive_trig_queue;
+  logic drive_m_axis_tready;
+  logic drive_ring_in_valid;
+  logic [47:0] drive_ring_in_data;
+  logic drive_scan_en;
+  logic drive_test_mode;
+  initial forever begin
+    @(bus.clk_core or bus.clk_ring);
+    #0.01;
+    drive_rst_core_n = bus.rst_core_n;
+    drive_rst_ring_n = bus.rst_ring_n;
+    drive_enq_valid = bus.enq_valid;
+    drive_enq_queue = bus.enq_queue;
+    drive_enq_pointer = bus.enq_pointer;
+    drive_enq_hash = bus.enq_hash;
+    drive_enq_length = bus.enq_length;
+    drive_deq_valid = bus.deq_valid;
+    drive_deq_queue = bus.deq_queue;
+    drive_deq_pointer = bus.deq_pointer;
+    drive_deq_new_head = bus.deq_new_head;
+    drive_trig_valid = bus.trig_valid;
+    drive_trig_queue = bus.trig_queue;
+    drive_m_axis_tready = bus.m_axis_tready;
+    drive_ring_in_valid = bus.ring_in_valid;
+    drive_ring_in_data = bus.ring_in_data;
+    drive_scan_en = bus.scan_en;
+    drive_test_mode = bus.test_mode;
+  end
+
   snap_top dut (
     .clk_core(bus.clk_core),
     .clk_ring(bus.clk_ring),
-    .rst_core_n(bus.rst_core_n),
-    .rst_ring_n(bus.rst_ring_n),
-    .enq_valid(bus.enq_valid),
-    .enq_queue(bus.enq_queue),
-    .enq_pointer(bus.enq_pointer),
-    .enq_hash(bus.enq_hash),
-    .enq_length(bus.enq_length),
-    .deq_valid(bus.deq_valid),
-    .deq_queue(bus.deq_queue),
-    .deq_pointer(bus.deq_pointer),
-    .deq_new_head(bus.deq_new_head),
-    .trig_valid(bus.trig_valid),
-    .trig_queue(bus.trig_queue),
+    .rst_core_n(drive_rst_core_n),
+    .rst_ring_n(drive_rst_ring_n),
+    .enq_valid(drive_enq_valid),
+    .enq_queue(drive_enq_queue),
+    .enq_pointer(drive_enq_pointer),
+    .enq_hash(drive_enq_hash),
+    .enq_length(drive_enq_length),
+    .deq_valid(drive_deq_valid),
+    .deq_queue(drive_deq_queue),
+    .deq_pointer(drive_deq_pointer),
+    .deq_new_head(drive_deq_new_head),
+    .trig_valid(drive_trig_valid),
+    .trig_queue(drive_trig_queue),
     .trig_ready(bus.trig_ready),
     .m_axis_tvalid(bus.m_axis_tvalid),
     .m_axis_tdata(bus.m_axis_tdata),
     .m_axis_tlast(bus.m_axis_tlast),
     .m_axis_tid(bus.m_axis_tid),
-    .m_axis_tready(bus.m_axis_tready),
-    .ring_in_valid(bus.ring_in_valid),
-    .ring_in_data(bus.ring_in_data),
+    .m_axis_tready(drive_m_axis_tready),
+    .ring_in_valid(drive_ring_in_valid),
+    .ring_in_data(drive_ring_in_data),
     .ring_out_valid(bus.ring_out_valid),
     .ring_out_data(bus.ring_out_data),
-    .scan_en(bus.scan_en),
-    .test_mode(bus.test_mode),
-    .scan_in(bus.scan_in),
-    .scan_out(bus.scan_out)
+    .scan_en(drive_scan_en),
+    .test_mode(drive_test_mode),
+    // unsized, so that the bench builds with either width of the scan ports
+    .scan_in('0),
+    .scan_out()
   );
 
   // the bench is a class because Verilator copies module tasks into every caller, and methods it does not
@@ -120,6 +187,26 @@ module snap_tb;
     localparam int FLOWS_PER_QUEUE = 8;
     localparam int RING_TIMEOUT = 400;
     localparam int MAX_FAILURES = 25;
+
+    // required latencies, in clk_core cycles unless named for the ring
+    localparam int LATENCY_ENQUEUE_WALK = 2;
+    localparam int LATENCY_DEQUEUE_WALK = 2;
+    localparam int LATENCY_TRIGGER_CAPTURE = 3;
+    localparam int LATENCY_TRIGGER_WALK = 4;
+    localparam int LATENCY_TRIGGER_WALK_EVEN_CAPTURE = 5;
+    localparam int LATENCY_HOP = 2;
+    localparam int LATENCY_OVERFLOW_RECORD = 8;
+    localparam int LATENCY_DRAIN = 13;
+    localparam int LATENCY_DRAIN_RECORD = 1;
+    localparam int LATENCY_EMPTY_WALK = 9;
+    localparam int LATENCY_RECORD_BUFFER = 5;
+    localparam int LATENCY_RING_ACCESS = 7;
+    localparam int LATENCY_RING_FORWARD = 2;
+    localparam int LATENCY_CORE_RESET_LENGTH = 72;
+    localparam int LATENCY_RING_RESET_LENGTH = 8;
+    localparam int LATENCY_CORE_RELEASE_TRIGGER = 3;
+    localparam int LATENCY_CORE_RELEASE_EVENT = 3;
+    localparam int LATENCY_RING_RELEASE_FLIT = 2;
 
     virtual snap_tb_if bus;
 
@@ -153,6 +240,12 @@ module snap_tb;
 
     function void note(string message);
       $display("[%0d] %s", cycle, message);
+    endfunction
+
+    function void latency_figure(string name, int measured, int required);
+      $display("FIGURE latency_%s %0d", name, measured);
+      if (measured != required)
+        fail($sformatf("latency %s is %0d cycles, required %0d", name, measured, required));
     endfunction
 
     // outputs are judged only once the power-up reset has acted on them
@@ -429,6 +522,7 @@ module snap_tb;
     logic stream_last_tlast;
     logic [1:0] stream_last_tid;
     logic [63:0] collected[SLICES][$];
+    int collected_cycles[SLICES][$];
     int first_record_cycle;
     int end_record_cycles[$];
 
@@ -439,6 +533,7 @@ module snap_tb;
       int finished;
       walk_result result;
       logic [63:0] records[$];
+      int record_cycles[$];
     endclass
     walk_log_entry walk_log[$];
 
@@ -463,6 +558,7 @@ module snap_tb;
         fail($sformatf("slice %0d sent an end record with no walk outstanding: %s", s,
                        describe_record(collected[s][$])));
         collected[s].delete();
+        collected_cycles[s].delete();
         return;
       end
       scheduler.update(s);
@@ -513,12 +609,14 @@ module snap_tb;
       log_entry.finished = cycle;
       log_entry.result = expected;
       log_entry.records = collected[s];
+      log_entry.record_cycles = collected_cycles[s];
       walk_log.push_back(log_entry);
       if (walking_queue[s] == entry.queue)
         walking_queue[s] = -1;
       scheduler.end_seen(s, cycle);
       end_record_cycles.push_back(cycle);
       collected[s].delete();
+      collected_cycles[s].delete();
     endfunction
 
     function void report_mismatch(int s, trigger_entry entry, walk_result expected);
@@ -554,6 +652,7 @@ module snap_tb;
       if (last !== (data[63:62] == 2'd2))
         fail($sformatf("tlast %b on %s", last, describe_record(data)));
       collected[s].push_back(data);
+      collected_cycles[s].push_back(cycle);
       if (data[63:62] == 2'd2)
         complete_walk(s);
       else if (collected[s].size() > 2 * BUCKETS + POINTERS)
@@ -604,11 +703,16 @@ module snap_tb;
     logic top_running_before;
     logic slice_running_before;
 
+    bit release_watch;
+    int release_trigger_edges[$];
+
     function void reset_acts();
       note("core reset acts");
+      release_watch = 1'b1;
       scheduler.reset();
       for (int s = 0; s < SLICES; s++) begin
         collected[s].delete();
+        collected_cycles[s].delete();
         registers.slices[s].clear_statistics();
         registers.slices[s].inject_armed = 1'b0;
       end
@@ -637,6 +741,10 @@ module snap_tb;
       end
       if (core_judged && top_running !== 1'b1 && bus.trig_ready !== 1'b0)
         fail($sformatf("trig_ready is %b during core reset", bus.trig_ready));
+      if (release_watch && bus.rst_core_n === 1'b1 && bus.trig_ready === 1'b1) begin
+        release_trigger_edges.push_back(bus.core_edges_high);
+        release_watch = 1'b0;
+      end
       if (core_judged && top_running === 1'b1 && $isunknown(bus.trig_ready))
         fail("trig_ready is unknown");
 
@@ -722,9 +830,14 @@ module snap_tb;
 
     int core_release_request_cycle;
 
+    int core_reset_lengths[$];
+    int ring_reset_lengths[$];
+
     task set_core_reset(logic value);
       @(posedge bus.clk_core);
       #(period_ns / 4.0);
+      if (value && bus.rst_core_n === 1'b0)
+        core_reset_lengths.push_back(bus.core_edges_low);
       bus.rst_core_n = value;
       if (!value) begin
         core_reset_cycle = cycle + 1;
@@ -830,6 +943,8 @@ module snap_tb;
     bit ring_last_running;
     bit ring_release_send;
     int ring_release_id;
+    int ring_release_early_id;
+    int ring_release_edges;
     int core_reset_ring_cycle;
     int ring_forwarded;
     int ring_busy_answers;
@@ -844,7 +959,16 @@ module snap_tb;
       return out.response && out.hops == 0 && out.write == request.write && out.address == request.address;
     endfunction
 
+    int ring_answer_latency[int];
+
     function void ring_record_answer(int index, flit_t out);
+      int latency;
+      latency = ring_cycle - ring_pending[index].ring_sent;
+      // an answer from the register block has crossed to the core and back
+      if ((!out.error || out.data == CODE_ADDRESS || out.data == CODE_FULL) && latency < LATENCY_RING_ACCESS)
+        fail($sformatf("%s answered %s after %0d ring cycles, sooner than %0d", describe_flit(ring_pending[index].flit),
+                       describe_flit(out), latency, LATENCY_RING_ACCESS));
+      ring_answer_latency[ring_pending[index].id] = latency;
       ring_answer[ring_pending[index].id] = out;
       ring_answer_ring[ring_pending[index].id] = ring_cycle;
       ring_pending.delete(index);
@@ -951,10 +1075,15 @@ module snap_tb;
     function void ring_drive();
       ring_slot_t slot;
       slot = '{valid: 1'b0, flit: flit_t'({$urandom, $urandom}), id: -1};
-      if (ring_release_send && ring_running === 1'b1 && !ring_last_running) begin
+      if (ring_release_send && ring_release_early_id >= 0 && ring_running !== 1'b1 && bus.rst_ring_n === 1'b1
+          && bus.ring_edges_high == LATENCY_RING_RELEASE_FLIT - 1) begin
+        slot = '{valid: 1'b1, flit: '{response: 1'b0, write: 1'b0, error: 1'b0, hops: 5'd0, address: ADDR_ID,
+                                      data: '0}, id: ring_release_early_id};
+      end else if (ring_release_send && ring_running === 1'b1 && !ring_last_running) begin
         slot = '{valid: 1'b1, flit: '{response: 1'b0, write: 1'b0, error: 1'b0, hops: 5'd0, address: ADDR_ID,
                                       data: '0}, id: ring_release_id};
         ring_release_send = 1'b0;
+        ring_release_edges = bus.ring_edges_high;
       end else if (ring_plan.size() > 0 && !ring_release_send) begin
         slot = ring_plan.pop_front();
       end else if (ring_random_traffic && $urandom_range(99) < ring_random_percent) begin
@@ -996,6 +1125,8 @@ module snap_tb;
         if (ring_reset_requested) begin
           @(posedge bus.clk_ring);
           #(RING_PERIOD_NS / 4.0);
+          if (ring_reset_request && bus.rst_ring_n === 1'b0)
+            ring_reset_lengths.push_back(bus.ring_edges_low);
           bus.rst_ring_n = ring_reset_request;
           ring_reset_requested = 1'b0;
           if (!ring_reset_request)
@@ -1546,6 +1677,11 @@ module snap_tb;
       stream_full_rate = 1'b1;
       stream_full_rate_from = cycle + 1;
       transfers = stream_transfers;
+
+      // the output register and the four flop records leave first, then the first record from the memory
+      while (stream_transfers < transfers + 6)
+        tick();
+      latency_figure("record_buffer", cycle - stream_full_rate_from, LATENCY_RECORD_BUFFER);
       while (stream_transfers < transfers + 250)
         tick();
       stream_full_rate = 1'b0;
@@ -1718,6 +1854,186 @@ module snap_tb;
           fail($sformatf("bench: no walk of slice %0d skipped 32 nodes", t));
       end
       check_registers("after long chases");
+
+      walk_latencies();
+      check_registers("after the walk latencies");
+    endtask
+
+    // walk latencies of every slice, from the port: events around the trigger, overflow records that mark
+    // the reads of their nodes, and the flow records of the drain
+
+    int figure_enqueue_walk[SLICES];
+    int figure_dequeue_walk[SLICES];
+    int figure_trigger_walk[SLICES][2];
+
+    // a port trigger on an idle slice in cycle `at`, checked to be taken then
+    task trigger_at(int s, int q, int at, output walk_log_entry walk);
+      push_trigger(s, q, at);
+      wait_idle();
+      walk = walk_log[$];
+      if (walk.slice != s || walk.queue != q || walk.taken != at)
+        fail($sformatf("bench: trigger for slice %0d queue %0d planned for cycle %0d was taken in %0d", s, q, at,
+                       walk.taken));
+    endtask
+
+    // the first trigger cycle from `cycle` + 4 whose capture, three cycles later, has the given slice parity
+    function int trigger_cycle(int s, int capture_even);
+      int at;
+      at = cycle + 4;
+      if (registers.slices[s].even(at + LATENCY_TRIGGER_CAPTURE) != capture_even)
+        at++;
+      return at;
+    endfunction
+
+    task walk_latencies();
+      int enqueue_queue;
+      int dequeue_queue;
+      int marker_queue_number;
+      int empty_queue;
+      walk_log_entry walk;
+      enqueue_queue = 30;
+      dequeue_queue = 31;
+      marker_queue_number = 32;
+      empty_queue = 33;
+      for (int s = 0; s < SLICES; s++) begin
+        int last_in;
+        int last_out;
+        int last_skip;
+
+        // an enqueue presented k cycles after the trigger's acceptance
+        drain_queue(s, enqueue_queue);
+        add_fill(s, enqueue_queue, 2, 0);
+        run_fill();
+        last_in = -1;
+        for (int k = 0; k <= 4; k++) begin
+          int at;
+          int length;
+          bit walked;
+          at = cycle + 4;
+          length = tm_list[s][enqueue_queue].size();
+          void'(tm_enqueue(s, at + k, enqueue_queue, flow_hash(s, enqueue_queue, k + 2), random_length()));
+          trigger_at(s, enqueue_queue, at, walk);
+          walked = walk.result.visited + walk.result.skipped == length + 1;
+          if (walked && last_in != k - 1)
+            fail($sformatf("slice %0d walked an enqueue presented %0d cycles after the trigger but not one length it",
+                           s, k));
+          if (walked)
+            last_in = k;
+        end
+        figure_enqueue_walk[s] = last_in;
+
+        // a dequeue of the head presented k cycles after the acceptance: out of the capture, skipped, then visited
+        for (int capture_even = 0; capture_even < 2; capture_even++) begin
+          drain_queue(s, dequeue_queue);
+          add_fill(s, dequeue_queue, 4, 0);
+          run_fill();
+          last_out = 0;
+          last_skip = 0;
+          for (int k = 1; k <= 7; k++) begin
+            int at;
+            int length;
+            int nodes;
+            at = trigger_cycle(s, capture_even);
+            length = tm_list[s][dequeue_queue].size();
+            void'(tm_dequeue(s, at + k, dequeue_queue));
+            trigger_at(s, dequeue_queue, at, walk);
+            nodes = walk.result.visited + walk.result.skipped;
+            if (nodes == length - 1 && walk.result.skipped == 0 && last_out == k - 1)
+              last_out = k;
+            else if (nodes == length && walk.result.skipped == 1 && (last_skip > 0 ? last_skip : last_out) == k - 1)
+              last_skip = k;
+            else if (!(nodes == length && walk.result.skipped == 0 && last_skip > 0))
+              fail($sformatf("slice %0d: a dequeue of the head %0d cycles after the trigger left %0d nodes, %0d skipped",
+                             s, k, nodes, walk.result.skipped));
+            void'(tm_enqueue(s, cycle + 1, dequeue_queue, flow_hash(s, dequeue_queue, k), random_length()));
+            ticks(4);
+          end
+          if (capture_even == 0)
+            figure_dequeue_walk[s] = last_out;
+          figure_trigger_walk[s][capture_even] = last_skip + 1;
+        end
+
+        // reads marked by overflow records: a flow in bucket b, two nodes that collide with it, four flows in
+        // the next buckets of the same group, and a last node that collides again
+        begin
+          int bucket;
+          int at;
+          int first_read;
+          int last_read;
+          int overflow_record;
+          int hop;
+          int drain;
+          int drain_record;
+          bucket = 8'h60 + 16 * s;
+          drain_queue(s, marker_queue_number);
+          add_node(s, marker_queue_number, colliding_hash(bucket, 0));
+          add_node(s, marker_queue_number, colliding_hash(bucket, 1));
+          add_node(s, marker_queue_number, colliding_hash(bucket, 2));
+          for (int i = 1; i <= 4; i++)
+            add_node(s, marker_queue_number, colliding_hash(bucket + i, 0));
+          add_node(s, marker_queue_number, colliding_hash(bucket, 3));
+          run_fill();
+          at = trigger_cycle(s, 0);
+          trigger_at(s, marker_queue_number, at, walk);
+          if (walk.records.size() != 9 || walk.record_cycles.size() != 9 || walk.records[0][63:62] != KIND_OVERFLOW
+              || walk.records[2][63:62] != KIND_OVERFLOW || walk.records[3][63:62] != KIND_FLOW) begin
+            fail($sformatf("slice %0d: the marked walk sent %0d records, not three overflow, five flow and an end",
+                           s, walk.records.size()));
+          end else begin
+            first_read = at + figure_trigger_walk[s][0];
+            last_read = first_read + 2 * 7;
+            overflow_record = walk.record_cycles[0] - (first_read + 2);
+            hop = walk.record_cycles[1] - walk.record_cycles[0];
+            if (walk.record_cycles[2] - last_read != overflow_record)
+              fail($sformatf("slice %0d: the last node's overflow record came %0d cycles after its read, the first's %0d",
+                             s, walk.record_cycles[2] - last_read, overflow_record));
+            drain = walk.record_cycles[3] - last_read;
+            drain_record = 0;
+            for (int i = 4; i < 8; i++)
+              if (walk.record_cycles[i] - walk.record_cycles[i - 1] > drain_record)
+                drain_record = walk.record_cycles[i] - walk.record_cycles[i - 1];
+            if (s == 0) begin
+              latency_figure("hop", hop, LATENCY_HOP);
+              latency_figure("overflow_record", overflow_record, LATENCY_OVERFLOW_RECORD);
+              latency_figure("drain", drain, LATENCY_DRAIN);
+              latency_figure("drain_record", drain_record, LATENCY_DRAIN_RECORD);
+            end else if (hop != LATENCY_HOP || overflow_record != LATENCY_OVERFLOW_RECORD || drain != LATENCY_DRAIN
+                         || drain_record != LATENCY_DRAIN_RECORD) begin
+              fail($sformatf("slice %0d: hop %0d, overflow record %0d, drain %0d and %0d a flow record, required %0d, %0d, %0d and %0d",
+                             s, hop, overflow_record, drain, drain_record, LATENCY_HOP, LATENCY_OVERFLOW_RECORD,
+                             LATENCY_DRAIN, LATENCY_DRAIN_RECORD));
+            end
+          end
+        end
+
+        // an empty queue: the end record alone
+        begin
+          int at;
+          drain_queue(s, empty_queue);
+          at = cycle + 4;
+          trigger_at(s, empty_queue, at, walk);
+          if (walk.records.size() != 1 || walk.record_cycles.size() != 1)
+            fail($sformatf("slice %0d: the walk of an empty queue sent %0d records", s, walk.records.size()));
+          else if (s == 0)
+            latency_figure("empty_walk", walk.record_cycles[0] - at, LATENCY_EMPTY_WALK);
+          else if (walk.record_cycles[0] - at != LATENCY_EMPTY_WALK)
+            fail($sformatf("slice %0d: the end record of an empty queue came %0d cycles after the trigger, required %0d",
+                           s, walk.record_cycles[0] - at, LATENCY_EMPTY_WALK));
+        end
+      end
+
+      latency_figure("enqueue_walk", figure_enqueue_walk[0], LATENCY_ENQUEUE_WALK);
+      latency_figure("trigger_capture", figure_enqueue_walk[0] + 1, LATENCY_TRIGGER_CAPTURE);
+      latency_figure("dequeue_walk", figure_dequeue_walk[0], LATENCY_DEQUEUE_WALK);
+      latency_figure("trigger_walk", figure_trigger_walk[0][0], LATENCY_TRIGGER_WALK);
+      latency_figure("trigger_walk_even_capture", figure_trigger_walk[0][1], LATENCY_TRIGGER_WALK_EVEN_CAPTURE);
+      for (int s = 1; s < SLICES; s++)
+        if (figure_enqueue_walk[s] != LATENCY_ENQUEUE_WALK || figure_dequeue_walk[s] != LATENCY_DEQUEUE_WALK
+            || figure_trigger_walk[s][0] != LATENCY_TRIGGER_WALK
+            || figure_trigger_walk[s][1] != LATENCY_TRIGGER_WALK_EVEN_CAPTURE)
+          fail($sformatf("slice %0d: enqueue to walk %0d, dequeue to walk %0d, trigger to walk %0d and %0d",
+                         s, figure_enqueue_walk[s], figure_dequeue_walk[s], figure_trigger_walk[s][0],
+                         figure_trigger_walk[s][1]));
     endtask
 
     int races_pattern[$] = '{1, 1, 2, 1, 2, 2, 3, 3, 1, 2, 1, 1};
@@ -2383,6 +2699,31 @@ module snap_tb;
       if (ring_busy_answers != 3)
         fail($sformatf("%0d busy answers at once, expected 3", ring_busy_answers));
 
+      // reads on an idle ring
+      latency_figure("ring_forward", ring_latency, LATENCY_RING_FORWARD);
+      begin
+        int fastest;
+        int slowest;
+        fastest = FAR;
+        slowest = 0;
+        for (int i = 0; i < 12; i++) begin
+          first_id = ring_send(1'b0, ADDR_ID, '0);
+          ring_wait(first_id, answer, lost, answer_ring);
+          if (lost || answer.error || answer.data !== ID_VALUE) begin
+            fail($sformatf("read of ID on an idle ring answered %s", lost ? "nothing" : describe_flit(answer)));
+            continue;
+          end
+          if (ring_answer_latency[first_id] < fastest)
+            fastest = ring_answer_latency[first_id];
+          if (ring_answer_latency[first_id] > slowest)
+            slowest = ring_answer_latency[first_id];
+          ticks($urandom_range(40));
+        end
+        if (fastest != slowest)
+          fail($sformatf("reads on an idle ring answered after %0d to %0d ring cycles", fastest, slowest));
+        latency_figure("ring_access", slowest, LATENCY_RING_ACCESS);
+      end
+
       // a held answer waits for a free slot behind a burst of other endpoints' flits
       first_id = ring_send(1'b0, ADDR_CONFIG, '0);
       ring_send_foreign(40);
@@ -2488,6 +2829,7 @@ module snap_tb;
 
     task test_resets();
       walk_log_entry walk;
+      int release_edges;
       int id;
       flit_t answer;
       bit lost;
@@ -2517,16 +2859,42 @@ module snap_tb;
       ring_release_id = -1;
       core_release_request_cycle = 0;
       core_reset_ring_cycle = 0;
+      // slices 1 and 3 get an enqueue a cycle early instead, which the slice must ignore
       for (int s = 0; s < SLICES; s++) begin
         walking_queue[s] = -1;
         traffic_on[s] = 1'b0;
         enq_plan[s].delete();
         deq_plan[s].delete();
-        void'(tm_enqueue(s, first_cycle, 9, flow_hash(s, 9, 0), random_length()));
+        if (s % 2 == 0) begin
+          void'(tm_enqueue(s, first_cycle, 9, flow_hash(s, 9, 0), random_length()));
+        end else begin
+          plan_enqueue(s, first_cycle - 1, 10, free_list[s][0], flow_hash(s, 10, 0), random_length());
+          void'(tm_enqueue(s, first_cycle + 1, 9, flow_hash(s, 9, 0), random_length()));
+        end
       end
+      while (cycle < first_cycle)
+        tick();
+      release_edges = bus.core_edges_high;
       ticks(8);
       if (slice_zero_cycle != first_cycle)
         fail($sformatf("bench: slices left reset in cycle %0d, expected %0d", slice_zero_cycle, first_cycle));
+      for (int s = 0; s < 2; s++) begin
+        logic [31:0] value;
+        logic [31:0] expected;
+        expected = registers.read(ADDR_STAT + 8'(16 * s) + STAT_ENQUEUE);
+        reg_read(ADDR_STAT + 8'(16 * s) + STAT_ENQUEUE, value);
+        if (s == 0 && value == expected - 1)
+          release_edges++;
+        else if (s == 1 && value == expected + 1)
+          release_edges--;
+        else if (value != expected)
+          fail($sformatf("STAT enqueues of slice %0d reads %0d after the core reset, expected %0d", s, value, expected));
+      end
+      latency_figure("core_release_event", release_edges, LATENCY_CORE_RELEASE_EVENT);
+      if (release_trigger_edges.size() == 0)
+        fail("trig_ready never rose after the core reset");
+      else
+        latency_figure("core_release_trigger", release_trigger_edges[0], LATENCY_CORE_RELEASE_TRIGGER);
       wait_idle();
       // every queue is suspect now; queue 9 resyncs on its first node
       for (int s = 0; s < SLICES; s++) begin
@@ -2572,15 +2940,21 @@ module snap_tb;
         id = ring_send(1'b0, ADDR_STAT + 8'(16 * (delay % 4)) + STAT_WALK, '0);
         ticks(9 * delay);
         ring_release_id = ring_next_id++;
+        ring_release_early_id = ring_next_id++;
         ring_release_send = 1'b1;
         pulse_resets(1'b0, 1'b1);
         while (ring_release_send)
           tick();
         ring_wait(id, answer, lost, answer_ring);
         ring_wait(ring_release_id, answer, lost, answer_ring);
-        if (lost || answer.error || answer.data !== ID_VALUE)
+        if (lost || answer.error || answer.data !== ID_VALUE) begin
           fail($sformatf("access in the first ring cycle after the ring reset answered %s",
                          lost ? "nothing" : describe_flit(answer)));
+          ring_release_edges++;
+        end
+        if (delay == 0)
+          latency_figure("ring_release_flit", ring_release_edges, LATENCY_RING_RELEASE_FLIT);
+        ring_release_early_id = -1;
         wait_idle();
       end
       ring_random_traffic = 1'b0;
@@ -2629,6 +3003,19 @@ module snap_tb;
       end
       clear_all_suspect();
       check_registers("after resets during reads");
+
+      // every reset of this run was at least as long as the minimum, and the checks above passed after it
+      core_reset_lengths.sort();
+      ring_reset_lengths.sort();
+      if (core_reset_lengths.size() == 0 || ring_reset_lengths.size() == 0) begin
+        fail("bench: no reset length was recorded");
+      end else begin
+        $display("FIGURE latency_core_reset_length %0d", core_reset_lengths[0]);
+        $display("FIGURE latency_ring_reset_length %0d", ring_reset_lengths[0]);
+        if (core_reset_lengths[0] < LATENCY_CORE_RESET_LENGTH || ring_reset_lengths[0] < LATENCY_RING_RESET_LENGTH)
+          fail($sformatf("bench: a reset was shorter than the minimum (%0d clk_core, %0d clk_ring cycles)",
+                         core_reset_lengths[0], ring_reset_lengths[0]));
+      end
     endtask
 
     task run();
@@ -2663,7 +3050,10 @@ module snap_tb;
       bus.ring_in_data = '0;
       bus.scan_en = 1'b0;
       bus.test_mode = 1'b0;
-      bus.scan_in = '0;
+      bus.core_edges_low = 0;
+      bus.core_edges_high = 0;
+      bus.ring_edges_low = 0;
+      bus.ring_edges_high = 0;
       cycles_on = 1'b0;
       cycle = 0;
       ring_cycle = 0;
@@ -2701,6 +3091,9 @@ module snap_tb;
       ring_reset_requested = 1'b0;
       ring_release_send = 1'b0;
       ring_release_id = -1;
+      ring_release_early_id = -1;
+      ring_release_edges = -1;
+      release_watch = 1'b0;
       core_release_request_cycle = 0;
       core_reset_ring_cycle = 0;
       for (int s = 0; s < SLICES; s++) begin
