@@ -20,7 +20,9 @@ module snap_export_fifo (
   logic             pop;
 
   assign exp_valid = count != '0;
-  assign exp_data = entry_record[read_index];
+  // record bits 61:60 are always zero (queue numbers have six bits), so they
+  // are not stored and read no unreset flops
+  assign exp_data = {entry_record[read_index][63:62], 2'b00, entry_record[read_index][59:0]};
   assign exp_last = entry_last[read_index];
   assign pop = exp_valid & exp_ready;
 
