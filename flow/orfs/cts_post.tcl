@@ -3,6 +3,7 @@
 #
 # 1. Each SRAM clock pin joins the leaf net of the nearest clock buffer that
 #    drives registers without a clock gate in between, from the same root.
+#    Clock gates join the tree as gates_post.tcl describes.
 # 2. The SDC is read again with the tree built, so that the port budgets
 #    count from the registers' mean clock arrival ('signoff help timing').
 # 3. Setup and hold repair, then legalization.
@@ -99,6 +100,10 @@ foreach entry $::snap_sram_clocks {
   [$inst findITerm clk] connect $best
   puts [format "cts_post: %s on leaf %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# clock gates on the tree at their own delay ahead of their registers
+set_propagated_clock [all_clocks]
+source [file join $::env(SNAP_ROOT) flow orfs gates_post.tcl]
 
 # hardened blocks on a trunk of their own
 if {[llength $::snap_block_clocks]} {

@@ -69,3 +69,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 check_placement
 puts "cts_pre: $moved clock gates moved to their registers"
+
+source [file join $::env(SNAP_ROOT) flow orfs gates_pre.tcl]

@@ -4,8 +4,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_cell TAPCELL_ASAP7_75t_L
 
 # floorplan
-set plan_width 150.0
-set plan_height 112.0
+set die_size_x 149.904
+set die_size_y 112.320
 set start_utilization 0.53
 set core_margin 1.08
 set macro_halo 2.0
@@ -40,3 +40,12 @@ set scan_ports {clk_core {0 1 2 3}}
 
 # clock tree: wires on M5 (B5)
 set clock_rc_layer M5
+
+# clock gates: groups of up to gate_group_size registers, no buffer between
+set gate_direct_max 40
+set gate_group_size 6
+set gate_sizes {8 ICGx3_ASAP7_75t_L 40 ICGx5_ASAP7_75t_L}
+set gate_sink_limit 76.0
+set gate_pad_cell BUFx2_ASAP7_75t_L
+set gate_pad_step 20.0
+set gate_pad_max 6

@@ -1,0 +1,140 @@
+# Clock gates after the tree (sourced by cts_post.tcl). The tree builder
+# clocked each gate a whole subtree (two buffer levels, about 110 ps) ahead of
+# its registers, which the gate's enable cannot meet. Each gate's subtree is
+# removed so that the gate drives its registers directly, and buffers ahead
+# of the gate's clock pin give back the delay that the subtree had, so that
+# the registers keep their arrival. A gate then runs only its own delay
+# ahead of its registers, which the tree step holds under $gate_sink_limit.
+set block [ord::get_db_block]
+
+proc snap_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc snap_gate_sinks {gate} {
+  set sinks {}
+  set buffers {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} {
+          continue
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $sinks $buffers]
+}
+
+proc snap_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [snap_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[llength $::snap_gate_clocks]} {
+  estimate_parasitics -placement
+
+  # arrivals with the subtrees, then the subtrees removed
+  set targets {}
+  set removed {}
+  foreach entry $::snap_gate_clocks {
+    set gate_name [lindex $entry 0]
+    lassign [snap_gate_sinks [$block findInst $gate_name]] sinks buffers
+    dict set targets $gate_name [snap_mean_arrival $sinks]
+    foreach buffer $buffers {
+      lappend removed [$buffer getName]
+    }
+  }
+  # by hand, since remove_buffers strips the whole tree when a name does
+  # not match; the tree builder's dummy loads on these nets go as well
+  foreach name $removed {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set dummies 0
+  foreach entry $::snap_gate_clocks {
+    set gate [$block findInst [lindex $entry 0]]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr dummies
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  # padding ahead of each gate: a first estimate of the stages, then one
+  # correction round, since each estimate of the parasitics is slow
+  set pad_cell [lindex [get_lib_cells */$::gate_pad_cell] 0]
+  set padding 0
+  foreach round {estimate correct} {
+    set stages {}
+    foreach entry $::snap_gate_clocks {
+      set gate_name [lindex $entry 0]
+      set sinks [lindex [snap_gate_sinks [$block findInst $gate_name]] 0]
+      set late [expr {[dict get $targets $gate_name] - [snap_mean_arrival $sinks]}]
+      dict set stages $gate_name [expr {max(0, min($::gate_pad_max, int(round($late / $::gate_pad_step))))}]
+    }
+    foreach entry $::snap_gate_clocks {
+      set gate_name [lindex $entry 0]
+      lassign [[$block findInst $gate_name] getLocation] x y
+      for {set count 0} {$count < [dict get $stages $gate_name]} {incr count} {
+        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $gate_name/CLK] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name ${gate_name}_pad${round}$count -net_name ${gate_name}_pad${round}${count}_net
+        incr padding
+      }
+    }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set worst 0.0
+  set worst_gate ""
+  set errors {}
+  foreach entry $::snap_gate_clocks {
+    set gate_name [lindex $entry 0]
+    set sinks [lindex [snap_gate_sinks [$block findInst $gate_name]] 0]
+    set mean [snap_mean_arrival $sinks]
+    set delay [expr {$mean - [snap_arrival $gate_name/CLK]}]
+    if {$delay > $worst} {
+      set worst $delay
+      set worst_gate $gate_name
+    }
+    lappend errors [expr {$mean - [dict get $targets $gate_name]}]
+  }
+  set errors [lsort -real $errors]
+  puts [format "gates_post: %d gates drive their registers directly, %d buffers and %d dummy loads removed, %d padding buffers; registers %.1f to %.1f ps from their arrival with the subtree" \
+    [llength $::snap_gate_clocks] [llength $removed] $dummies $padding [lindex $errors 0] [lindex $errors end]]
+  puts [format "gates_post: gate to register delay at most %.1f ps (%s), limit %.1f ps" $worst $worst_gate $::gate_sink_limit]
+  if {$worst > $::gate_sink_limit} {
+    error "gates_post: gate to register delay over the limit"
+  }
+}
