@@ -58,8 +58,8 @@ run (``+test=NAME``) or the flow run that covers it.
      - A top chain carried ``clk_ring`` and ``clk_core`` flops, and the
        path between them in shift has no hold check.
      - serious
-     - No chain mixes clocks: two ``clk_core`` chains and one ``clk_ring``
-       chain at the top, 19 in all.
+     - No chain mixes clocks: three ``clk_core`` chains and one ``clk_ring``
+       chain at the top, 20 in all.
      - scan shift simulation; floorplan and scan check in CI
    * - L5
      - After a corrected link error and a reissued hop, a dequeue in the
@@ -172,3 +172,49 @@ run (``+test=NAME``) or the flow run that covers it.
        after it is seen, and only while the core's reset state is still
        inactive. Otherwise the request is answered with code 2.
      - ``resets`` (core reset in each cycle of a ring transfer)
+   * - C1
+     - The slice tree had already missed its 300 ps budget (326.1 ps in
+       ``slice-route-4``) and no planned change takes 26 ps out of it, so the
+       slice would fail its own budget while the flat figure closed.
+     - serious
+     - The split is derived again: the top tree at most 240 ps with LVT
+       repeaters (about 210 ps), the slice tree at most 335 ps with 300 ps
+       as the aim, slice skew at most 65 ps and the four slice pins within
+       10 ps, which leaves about 20 ps of the 595 ps.
+     - flat timing at SS and FF, insertion and skew by group (not yet run on
+       a tree built this way)
+   * - C2
+     - The state table's row gates ran 134 ps ahead of their registers, two
+       buffer levels under each gate, so their enables failed by 55.3 ps.
+       Moving the top's register delay into its own tree risks the same at
+       the top's gates.
+     - serious
+     - A gate is the last cell before its registers. Each row gate is
+       cloned into groups of nearby registers, the tree step removes the
+       subtree under each clone and pads its clock pin instead, and holds
+       the gate-to-register delay under 76 ps. The top's padding sits at the
+       root of its own tree, above every gate.
+     - slice and top setup in ``func`` at SS after the tree; the tree
+       step's report of gate-to-register delay
+   * - C3
+     - The die's quarter points (125 and 375 um) are not the midpoints of
+       the slice pin pairs (120.1 and 366.3 um), so the leaves ran 52.9 to
+       70.3 um.
+     - minor
+     - The root stands at the pins' mid-height and the branch nodes at the
+       pair midpoints, so every leaf has the same length.
+     - top tree report of the tree step: the four slice pins' arrivals
+   * - C4
+     - The plan gave 10 um channels and a width that did not add up. The
+       layout has 10.8 um channels (40 rows) and a channel between the
+       column and the east strip.
+     - minor
+     - The plan states 10.8 um channels and the east channel.
+     - channel check on the final top
+   * - C5
+     - Four slices of about 28,000 cells and a top of about 19,800 give about
+       131,800 cells against the requirements' estimate of about 114,000.
+     - minor
+     - The planned sizes follow the measured design at 64 queues, with no
+       padding or cut, and the total is reported against the estimate.
+     - ``placed_cells`` of each level from the sign-off runs, in the README

@@ -1,9 +1,8 @@
-# A hardened block's registers are clocked its own insertion after its pin,
-# so the blocks hang on repeater chains of their own from the clock port, the
-# nearer ones delayed to the farthest, and the register tree is delayed at its
-# root by the blocks' insertion. The tree builder's own allowance for the
-# insertion read the block's Liberty wrongly (about 4.7 ns of delay buffers),
-# so the blocks' pins are kept from it.
+# The hardened blocks' clock pins are kept from the tree builder, whose own
+# allowance for a block's insertion read its Liberty wrongly (about 4.7 ns of
+# delay buffers). They get a matched tree of their own, and the top's
+# register tree is tapped at its mid-height node and delayed at its root so
+# that the top's registers arrive with the blocks' registers.
 proc snap_chain {block master prefix net stages x y} {
   for {set i 0} {$i < $stages} {incr i} {
     set stage [odb::dbInst_create $block $master "${prefix}_$i"]
@@ -39,89 +38,94 @@ if {[llength $roots] != 1} {
 }
 set root [lindex $roots 0]
 
-# a chain of repeaters from the port to each block, down the east strip
+# Matched binary tree to the blocks' clock pins: a trunk from the port down
+# the east channel to the pins' mid-height, two equal branches to the
+# midpoints of the pin pairs, and four equal leaves. Every branch of one level
+# has the same length and cell, so the pins track at every corner without
+# delay cells. Repeaters stand near the wire's optimum spacing.
+proc snap_repeater {block master name net x y} {
+  set repeater [odb::dbInst_create $block $master $name]
+  $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+  $repeater setPlacementStatus PLACED
+  set next [odb::dbNet_create $block "${name}_net"]
+  $next setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $next
+  return $next
+}
+
+set trunk_master [[ord::get_db] findMaster $::clock_trunk_cell]
+set pins {}
+foreach entry $::snap_block_clocks {
+  set inst [$block findInst [lindex $entry 0]]
+  set box [[$inst findITerm $::clock_block_pin] getBBox]
+  lappend pins [list $inst [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $pins] != 4} {
+  error "cts_post: the clock tree is matched for four blocks, not [llength $pins]"
+}
+set pins [lsort -integer -index 2 $pins]
+set edge_x [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 1}]]
+set trunk_x [expr {$edge_x + [ord::microns_to_dbu $::clock_trunk_offset]}]
+set low_y [expr {([lindex $pins 0 2] + [lindex $pins 1 2]) / 2}]
+set high_y [expr {([lindex $pins 2 2] + [lindex $pins 3 2]) / 2}]
+set mid_y [expr {($low_y + $high_y) / 2}]
+
+# trunk: repeaters evenly from the port to the mid-height node
 set port_box [[lindex [$port_net getBTerms] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMin] - 2000}]
-set strip_x [expr {[[$block getDieArea] xMax] - [ord::microns_to_dbu [expr {$::east_strip / 2}]]}]
-set spacing [ord::microns_to_dbu $::clock_trunk_spacing]
-set taps {}
-foreach entry $::snap_block_clocks {
-  lassign $entry name net_name
-  set inst [$block findInst $name]
-  set box [[$inst findITerm $::clock_block_pin] getBBox]
-  set pin_x [expr {[$box xMax] + 1000}]
-  set pin_y [$box yMin]
-  set corners [list [list $port_x $port_y] [list $strip_x $port_y] [list $strip_x $pin_y] [list $pin_x $pin_y]]
-  set length 0
-  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
-    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+set length [expr {abs($port_x - $trunk_x) + abs($port_y - $mid_y)}]
+set segments [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $::clock_trunk_spacing])))}]
+set net $port_net
+for {set k 0} {$k < $segments} {incr k} {
+  set along [expr {double($length) * $k / $segments}]
+  set across [expr {abs($port_x - $trunk_x)}]
+  if {$along <= $across} {
+    set x [expr {$port_x + ($trunk_x > $port_x ? 1 : -1) * $along}]
+    set y $port_y
+  } else {
+    set x $trunk_x
+    set y [expr {$port_y - ($along - $across)}]
   }
-  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
-  set net $port_net
-  set first ""
-  for {set k 0} {$k <= $stages} {incr k} {
-    set along [expr {double($length) * $k / $stages}]
-    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
-      set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-      if {$along <= $leg} {
-        set fraction [expr {$leg > 0 ? $along / $leg : 0.0}]
-        set x [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}]
-        set y [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]
-        break
-      }
-      set along [expr {$along - $leg}]
-      set x [lindex $b 0]
-      set y [lindex $b 1]
-    }
-    set repeater [odb::dbInst_create $block $delay_master "clock_trunk_${name}_$k"]
-    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
-    $repeater setPlacementStatus PLACED
-    set next [odb::dbNet_create $block "clock_trunk_${name}_net_$k"]
-    $next setSigType CLOCK
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $next
-    if {$first eq ""} {
-      set first $repeater
-    }
-    set net $next
-  }
-  [$inst findITerm $::clock_block_pin] connect $net
-  lappend taps [list $inst $first $port_x $port_y]
-  puts [format "cts_post: %s trunk of %d repeaters over %.0f um" $name [expr {$stages + 1}] [ord::dbu_to_microns $length]]
+  set net [snap_repeater $block $trunk_master clock_trunk_$k $net $x $y]
 }
+set trunk_net $net
 
-# nearer taps delayed to the farthest
+# root, branches and leaves
+set root_net [snap_repeater $block $trunk_master clock_tree_root $trunk_net $trunk_x $mid_y]
+set branch_low [snap_repeater $block $trunk_master clock_branch_0 $root_net $trunk_x $low_y]
+set branch_high [snap_repeater $block $trunk_master clock_branch_1 $root_net $trunk_x $high_y]
+foreach pin $pins branch [list $branch_low $branch_low $branch_high $branch_high] {
+  [[lindex $pin 0] findITerm $::clock_block_pin] connect $branch
+}
+set leaves [lmap pin $pins branch_y [list $low_y $low_y $high_y $high_y] {
+  format %.0f [ord::dbu_to_microns [expr {$trunk_x - [lindex $pin 1] + abs([lindex $pin 2] - $branch_y)}]]
+}]
+puts [format "cts_post: block clock tree of %d trunk repeaters over %.0f um, branches %.0f and %.0f um, leaves %s um" \
+  $segments [ord::dbu_to_microns $length] [ord::dbu_to_microns [expr {$mid_y - $low_y}]] \
+  [ord::dbu_to_microns [expr {$high_y - $mid_y}]] [join $leaves {, }]]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set latest 0.0
-foreach entry $taps {
-  set arrival [get_property [get_pins [[lindex $entry 0] getName]/$::clock_block_pin] arrival_max_rise]
-  set latest [expr {max($latest, $arrival)}]
-}
-foreach entry $taps {
-  lassign $entry inst tap x y
-  set arrival [get_property [get_pins [$inst getName]/$::clock_block_pin] arrival_max_rise]
-  set stages [expr {round(($latest - $arrival) / $::clock_delay_step)}]
-  if {$stages > 0} {
-    set input [$tap findITerm A]
-    $input disconnect
-    $input connect [snap_chain $block $delay_master "clock_balance_[$inst getName]" $port_net $stages $x $y]
-  }
-  puts [format "cts_post: %s clock pin at %.1f ps, %d balance stages" [$inst getName] $arrival $stages]
-}
+set arrivals [lmap pin $pins {get_property [get_pins [[lindex $pin 0] getName]/$::clock_block_pin] arrival_max_rise}]
+puts [format "cts_post: block clock pins at %s ps" [join [lmap arrival $arrivals {format %.1f $arrival}] {, }]]
 
 # the blocks' insertion, from their slow view
-set handle [open [file join $::env(SLICE_VIEWS) [[[lindex $taps 0 0] getMaster] getName]_slow.lib]]
+set handle [open [file join $::env(SLICE_VIEWS) [[[lindex $pins 0 0] getMaster] getName]_slow.lib]]
 set view [read $handle]
 close $handle
 if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $view -> insertion]} {
   error "cts_post: no clock tree path in the block's view"
 }
 
-# register tree delayed at its root
+# register tree tapped at the mid-height node, then delayed at its root
+set input [lindex [lmap iterm [$root getITerms] {expr {[$iterm getNet] eq $port_net ? $iterm : [continue]}}] 0]
+$input disconnect
+set tap_net [snap_repeater $block $trunk_master clock_register_tap $trunk_net $trunk_x $mid_y]
+$input connect $tap_net
 estimate_parasitics -placement
-set block_pins [lmap entry $taps {get_pins [[lindex $entry 0] getName]/$::clock_block_pin}]
+set block_pins [lmap pin $pins {get_pins [[lindex $pin 0] getName]/$::clock_block_pin}]
 set block_arrival [expr {[snap_mean_arrival $block_pins] + $insertion}]
 set register_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -134,9 +138,7 @@ set register_arrival [snap_mean_arrival $register_pins]
 set stages [expr {max(0, round(($block_arrival - $register_arrival) / $::clock_delay_step))}]
 puts [format "cts_post: block registers at %.1f ps (insertion %.1f), %d top registers at %.1f ps, %d root delay stages" \
   $block_arrival $insertion [llength $register_pins] $register_arrival $stages]
-lassign [$root getLocation] x y
-set input [lindex [lmap iterm [$root getITerms] {expr {[$iterm getNet] eq $port_net ? $iterm : [continue]}}] 0]
 $input disconnect
-$input connect [snap_chain $block $delay_master clock_root_delay $port_net $stages $x $y]
+$input connect [snap_chain $block $delay_master clock_root_delay $tap_net $stages $trunk_x $mid_y]
 estimate_parasitics -placement
 puts [format "cts_post: top registers now at %.1f ps" [snap_mean_arrival $register_pins]]

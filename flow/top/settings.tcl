@@ -4,6 +4,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set tap_cell TAPCELL_ASAP7_75t_L
 
 # floorplan
+set die_size_x 190.080
+set die_size_y 500.040
 set west_strip 6.0
 set slice_channel 10.0
 set max_slice_channel 12.0
@@ -32,8 +34,8 @@ set mesh_pitch 50.0
 # scan
 set scan_enable_port scan_en
 set scan_exclude {u_core_reset_sync/* u_ring_reset_sync/* u_ring_endpoint/u_acknowledge_sync/* u_ring_endpoint/u_core_reset_sync/* u_reg_block/u_request_sync/* u_reg_block/u_ring_reset_sync/*}
-set scan_chains {clk_core 2 clk_ring 1}
-set scan_ports {clk_core {16 17} clk_ring {18}}
+set scan_chains {clk_core 3 clk_ring 1}
+set scan_ports {clk_core {16 17 18} clk_ring {19}}
 
 # placement
 set place_density 0.50
@@ -46,4 +48,15 @@ set clock_blocks {snap_slice}
 set clock_block_pin clk_core
 set clock_delay_cell BUFx12_ASAP7_75t_L
 set clock_delay_step 23.4
-set clock_trunk_spacing 40.0
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_trunk_spacing 120.0
+set clock_trunk_offset 5.4
+
+# clock gates: groups of up to gate_group_size registers, no buffer between
+set gate_direct_max 40
+set gate_group_size 6
+set gate_sizes {8 ICGx3_ASAP7_75t_L 40 ICGx5_ASAP7_75t_L}
+set gate_sink_limit 76.0
+set gate_pad_cell BUFx2_ASAP7_75t_L
+set gate_pad_step 20.0
+set gate_pad_max 6
