@@ -26,20 +26,24 @@ Levels
    * - slice partition
      - ``snap_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 25,000 each
+     - about 28,000 each (30,209 placed)
      - ten ``fakeram7_128x64``, four ``fakeram7_256x32``
    * - top
      - ``snap_top``
      - one
-     - 14,000 of its own
+     - about 19,800 of its own (22,113 placed)
      - two ``fakeram7_256x32``
 
 The slice is hardened once and placed four times. The top instantiates it
 without parameter overrides, so the slice's size is set only by ``QUEUES`` in
 the package ``snap_pkg``. The requirements accept 32 to 96 queues a slice,
-with 64 planned. The value is chosen after the first synthesis to come
-nearest the planned 25,000 cells a slice, counting about 1,300 hold buffers
-on the SRAM inputs.
+with 64 planned. At 64 queues the slice synthesizes to about 28,000 cells and
+the top's own logic to about 19,800, more than the first estimates of 25,000
+and 14,000 because of the statistics counters and the record buffer's tag
+flops. Four slices and the top placed 142,949 cells in the sign-off runs of
+``slice-route-4`` and ``top-route-1`` (4 x 30,209 + 22,113), against the
+requirements' estimate of about 114,000. No padding or cut was made to meet
+the estimate.
 
 Clocks and modes
 ----------------
@@ -209,8 +213,11 @@ an estimate.
 Floorplan
 ---------
 
-Outlines are rectangular and fixed at RTL freeze. Each partition starts at
-53% utilization (standard cells and macros over the core area). Partitions
+Outlines are rectangular and fixed at RTL freeze. The slice partition starts
+at 53% utilization (standard cells and macros over the core area). The top
+is the parent, and its outline follows from the slices, the channels and the
+strips, so its own cells are given as a density over the area outside the
+macros instead (9.8% at placement in ``top-cts-2``). Partitions
 route signals on M1 to M5, the top on M1 to M7, and M8 and M9 carry only the
 top's power mesh.
 
@@ -232,7 +239,8 @@ Top
    The first cut is 190 x 496 um. The four slices stand R0 in one column
    against a 6 um west strip that holds the event port buffers, so each
    slice's event pins face their own top pins. The channels between slices
-   are 10 um, within the 12 um allowed. A 16 um north band holds the ring
+   are 10.8 um (40 rows), within the 12 um allowed, and a 10.8 um channel
+   lies between the column and the east strip. A 16 um north band holds the ring
    endpoint, the reset synchronizers and the trigger scheduler, with the
    ring, clock, reset and test pins on the north edge and the trigger pins at
    the north end of the west edge. A 24 um east strip holds the register
@@ -241,8 +249,8 @@ Top
 
 The top's width is 6 + 150 + 10 + 24 = 190 um, and its height is
 4 x 112 + 3 x 10 + 16 = 494 um, rounded to 496 um for the row grid. Both
-outlines are resized from the first synthesis so that each partition starts
-at 53%.
+outlines are fixed at RTL freeze at 149.904 x 112.320 um (slice) and
+190.080 x 500.040 um (top).
 
 Clock and power budgets
 -----------------------

@@ -163,3 +163,23 @@ from ``signoff``.
      - 0
      -
      - `top_route.rst`
+   * - ``slice-route-5``
+     - slice
+     - detailed route (running)
+     - +15.9 (global route)
+     -
+     - +13.4 (tree)
+     - 0
+     - 450 after the second pass
+     -
+     - `clock_gates.rst`
+   * - ``top-cts-2``
+     - top
+     - clock tree
+     - -147.6 (tree)
+     -
+     - +14.9 (tree)
+     -
+     -
+     -
+     - `top_clock.rst`
