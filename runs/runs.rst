@@ -183,3 +183,13 @@ from ``signoff``.
      -
      -
      - `top_clock.rst`
+   * - ``top-cts-3``
+     - top
+     - clock tree
+     - -136.9 (tree)
+     -
+     - +14.9 (tree)
+     -
+     -
+     -
+     - `top_clock.rst`

@@ -1,5 +1,5 @@
-top-cts-2: matched clock tree to the slices
-===========================================
+top-cts-2 and top-cts-3: matched clock tree to the slices
+=========================================================
 
 ``top-cts-2`` took the top, now with 20 scan chains, from synthesis to the
 clock tree. It was placed with the views of the routed slice of
@@ -49,20 +49,42 @@ A path report of the placed tree at SS:
    * - figure
      - ``top-route-1``
      - ``top-cts-2``
+     - ``top-cts-3``
    * - port to slice clock pins (SS)
      - up to 485 ps (tree step)
      - 253.5 ps by path report, four pins within 0.2 ps
+     - 240.7 ps by path report (slew 29.7 ps), four pins equal
+   * - top registers against the slices' registers (SS)
+     -
+     - 622.7 against 613.2 ps
+     - 599.1 against 600.3 ps
    * - setup after the tree and repair (SS)
      - -260.9 ps (before the fix of the scan ports)
      - -147.6 ps
+     - -136.9 ps
 
 The trunk runs at about 0.45 ps/um, as planned, but each branch repeater
 drives two 67 um leaves and the slice's clock pin, which gives 193 ps of
-slew and 56 ps of wire at the pin. A repeater at the end of every leaf is
-the next step, and should bring the pins under 240 ps.
+slew and 56 ps of wire at the pin.
+
+``top-cts-3`` put a BUFx16f at the end of every leaf, beside the slice's
+clock pin, and gave the top's placement a repair of wires over 120 um
+(``repair_design -max_wire_length``):
+
+::
+
+    clock_branch_0/Y BUFx16f           54.8   1309.5
+    clock_leaf_0/Y   BUFx16f           39.4   1348.9
+    u_slice0/clk_core (slew 29.7)       2.9   1351.7
+
+    cts_post: block registers at 600.3 ps (insertion 326.1), 2943 top registers at 501.1 ps, 4 root delay stages
+    cts_post: top registers now at 599.1 ps
+    cts_post: after repair, setup -136.9 ps at slow, hold 14.9 ps at fast
 
 The worst setup paths run from ``scan_in[0]`` to ``scan_in[3]`` on the north
-edge into ``u_slice0`` at the south end (-154.2 ps). Placement buffered the
-500 um net with a few cells (one BUFx4f stage alone takes 189.7 ps), so the
-long top nets still need buffers at the wire's optimum spacing. The top was
-not routed in this pass.
+edge into ``u_slice0`` at the south end: -154.2 ps in ``top-cts-2``, where
+one BUFx4f stage alone took 189.7 ps, and -108.7 ps in ``top-cts-3``, where
+the 500 um net still carries a mix of small placement buffers and wire
+repeaters (467 ps from the port to the slice pin). These nets need a chain of
+equal repeaters at the wire's optimum spacing, which is the next step. The
+top was not routed in this pass, and flat timing was not run on it.

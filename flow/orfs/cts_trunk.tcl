@@ -41,8 +41,9 @@ set root [lindex $roots 0]
 # Matched binary tree to the blocks' clock pins: a trunk from the port down
 # the east channel to the pins' mid-height, two equal branches to the
 # midpoints of the pin pairs, and four equal leaves. Every branch of one level
-# has the same length and cell, so the pins track at every corner without
-# delay cells. Repeaters stand near the wire's optimum spacing.
+# has the same length and cell, and a repeater ends every leaf at its pin, so
+# the pins track at every corner without delay cells. Repeaters stand near
+# the wire's optimum spacing.
 proc snap_repeater {block master name net x y} {
   set repeater [odb::dbInst_create $block $master $name]
   $repeater setLocation [expr {int($x)}] [expr {int($y)}]
@@ -96,8 +97,12 @@ set trunk_net $net
 set root_net [snap_repeater $block $trunk_master clock_tree_root $trunk_net $trunk_x $mid_y]
 set branch_low [snap_repeater $block $trunk_master clock_branch_0 $root_net $trunk_x $low_y]
 set branch_high [snap_repeater $block $trunk_master clock_branch_1 $root_net $trunk_x $high_y]
+set index 0
 foreach pin $pins branch [list $branch_low $branch_low $branch_high $branch_high] {
-  [[lindex $pin 0] findITerm $::clock_block_pin] connect $branch
+  lassign $pin inst pin_x pin_y
+  set leaf [snap_repeater $block $trunk_master clock_leaf_$index $branch [expr {$pin_x + 1000}] $pin_y]
+  [$inst findITerm $::clock_block_pin] connect $leaf
+  incr index
 }
 set leaves [lmap pin $pins branch_y [list $low_y $low_y $high_y $high_y] {
   format %.0f [ord::dbu_to_microns [expr {$trunk_x - [lindex $pin 1] + abs([lindex $pin 2] - $branch_y)}]]

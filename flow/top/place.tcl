@@ -46,7 +46,10 @@ odb::dbRegion_destroy $region
 unset_dont_touch [get_nets [$scan_enable_net getName]]
 build_fanout_tree $scan_enable_net $fanout_buffer $max_fanout scan_enable_tree
 estimate_parasitics -placement
-repair_design
+
+# long nets (scan inputs run 500 um to the south slice) get repeaters near the
+# wire's optimum spacing, not the few weak buffers that slew repair leaves
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -51,6 +51,7 @@ set clock_delay_step 23.4
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_trunk_spacing 120.0
 set clock_trunk_offset 5.4
+set max_wire_length 120
 
 # clock gates: groups of up to gate_group_size registers, no buffer between
 set gate_direct_max 40

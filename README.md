@@ -21,8 +21,8 @@ slice's run ended in SIGNOFF FAIL with 20 checks passing and the top's with
 
 Since then the clock gates drive their registers directly (the slice's row
 gate enables, -55.3 ps routed, read +10.5 ps after the tree in
-`slice-route-5`), the top's slices hang on a matched clock tree (253.5 ps from
-the port at SS, the four pins within 0.2 ps, in `top-cts-2`), the top has 20
+`slice-route-5`), the top's slices hang on a matched clock tree (240.7 ps from
+the port at SS, the four pins equal, in `top-cts-3`), the top has 20
 scan chains, and the bench drives its inputs so that the gate-level runs pass
 in the command's own bench build. These runs had not reached sign-off when
 this state was written. The largest open items are the flat clock insertion,
@@ -44,7 +44,7 @@ banks at the west end.
 | slice setup and hold, routed | met at SS and FF | setup -55.3 ps (`func`, SS), +5,478 ps (`shift`); hold +5.5 ps (FF) | `slice-route-4`, `signoff` |
 | slice clock tree | at most 335 ps from the pin (aim 300), 65 ps skew | 326.1 ps (slow view), skew 62.4 ps (`signoff`, registers only) | `slice-route-4` |
 | clock gate to its registers | at most 76 ps | slice 54.9 ps, top 31.0 ps (tree step) | `slice-route-5`, `top-cts-2` |
-| top tree, port to slice pins | at most 240 ps, pins within 10 ps | 253.5 ps at SS (placed, path report), pins within 0.2 ps | `top-cts-2` |
+| top tree, port to slice pins | at most 240 ps, pins within 10 ps | 240.7 ps at SS (placed, path report), the four pins equal | `top-cts-3` |
 | slice utilization at the start | 53% | 53.1% | `slice-route-4` |
 | top's own cell density | outside the macros (the 53% start is the slice's) | 9.8% at placement | `top-cts-2` |
 | channels between slices | at most 12 um | 10.8 um | `top-route-1` |
