@@ -1,8 +1,7 @@
 slice-route-5: clock gates that drive their registers
 =====================================================
 
-``slice-route-5`` took the slice from synthesis through global routing, and
-into detailed routing, with the
+``slice-route-5`` took the slice from synthesis to GDS with the
 export FIFO change, the outline fixed at 149.904 x 112.320 um and a new
 treatment of the clock gates in the tree step.
 
@@ -73,11 +72,15 @@ own branch.
      - 0 (M2 48%, M3 45%, M4 35%, M5 13%)
    * - detailed route violations
      - 1
-     - 1,423 after the first pass, 450 after the second (still running)
+     - 0 (1,423 after the first pass)
 
-Detailed routing took longer than in ``slice-route-4`` (the padding adds
-729 cells to the state table), and its end, the GDS and the routed slice's
-sign-off run are not part of this record. Setup at the
+Detailed routing took about 40 minutes on 12 threads, longer than in
+``slice-route-4`` (the padding adds 729 cells to the state table), and ended
+with no violation, so the M4 short at the node bank's pin is gone in this
+layout. The padding nets were named from their gate, which took the module's
+prefix twice, and the flow's final report could not match 821 of their SPEF
+nets to the netlist; later runs name them flat. A full sign-off run of this
+slice was not made in this pass. Setup at the
 row gates, clock slew, skew and insertion from the routed slice, and the
 figures of the gate-level bench and of power that the bench change allows,
 are still to be read from it.

@@ -165,12 +165,12 @@ from ``signoff``.
      - `top_route.rst`
    * - ``slice-route-5``
      - slice
-     - detailed route (running)
+     - GDS
      - +15.9 (global route)
      -
      - +13.4 (tree)
      - 0
-     - 450 after the second pass
+     - 0
      -
      - `clock_gates.rst`
    * - ``top-cts-2``

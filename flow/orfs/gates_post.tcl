@@ -90,7 +90,9 @@ if {[llength $::snap_gate_clocks]} {
   estimate_parasitics -placement
 
   # padding ahead of each gate: a first estimate of the stages, then one
-  # correction round, since each estimate of the parasitics is slow
+  # correction round, since each estimate of the parasitics is slow. Names
+  # stay flat: a name built from the gate's own took its module's prefix
+  # twice, and the final SPEF's nets then matched no net of the netlist.
   set pad_cell [lindex [get_lib_cells */$::gate_pad_cell] 0]
   set padding 0
   foreach round {estimate correct} {
@@ -101,13 +103,15 @@ if {[llength $::snap_gate_clocks]} {
       set late [expr {[dict get $targets $gate_name] - [snap_mean_arrival $sinks]}]
       dict set stages $gate_name [expr {max(0, min($::gate_pad_max, int(round($late / $::gate_pad_step))))}]
     }
+    set index 0
     foreach entry $::snap_gate_clocks {
       set gate_name [lindex $entry 0]
+      incr index
       lassign [[$block findInst $gate_name] getLocation] x y
       for {set count 0} {$count < [dict get $stages $gate_name]} {incr count} {
         insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $gate_name/CLK] \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name ${gate_name}_pad${round}$count -net_name ${gate_name}_pad${round}${count}_net
+          -buffer_name clock_gate_pad_${round}_${index}_$count -net_name clock_gate_pad_${round}_${index}_${count}_net
         incr padding
       }
     }
