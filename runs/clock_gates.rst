@@ -80,7 +80,55 @@ with no violation, so the M4 short at the node bank's pin is gone in this
 layout. The padding nets were named from their gate, which took the module's
 prefix twice, and the flow's final report could not match 821 of their SPEF
 nets to the netlist; later runs name them flat. A full sign-off run of this
-slice was not made in this pass. Setup at the
+slice was not made in this pass. Runs of the command's checks alone on it
+(``--only gatesim,rtl`` and ``--only slack,clocks,electrical,routing``) gave:
+
+::
+
+    FAIL  gatesim   18 of 19 items passed: nothing fails under the pending row snap_slice:gatesim: remove the row
+    FAIL  rtl        7 of 8 items passed: nothing fails under the pending row snap_slice:rtl:random: remove the row
+    FAIL  routing    6 of 7 items passed: nothing fails under the pending row snap_slice:routing:rules/Short/M4: remove the row
+    OPEN  slack      setup/func/SS: -0.006454 ns, u_table/write_d_queue[0]$_DFFE_PP_/QN to u_table/g_row[9].u_row.u_gate.u_icg/ENA; 2 of 8534 endpoints miss
+    OPEN  clocks     slew/func/TT: 69.872 ps (at most 60), u_table/g_row[54].u_row.empty$_SDFF_PP1_/CLK; 51 of 3759 pins over
+    OPEN  electrical slew/func/SS: 87 pins over; worst u_table/place2349/A 0.3686 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - ``slice-route-4``
+     - ``slice-route-5``
+   * - setup, ``func`` at SS
+     - -55.3 ps, 7 endpoints
+     - -6.5 ps, 2 endpoints
+   * - hold at FF
+     - +5.5 ps
+     - +1.0 ps
+   * - mean register arrival at SS, skew
+     - 326.1 ps (slow view), 62.4 ps
+     - 304.2 ps, 59.4 ps
+   * - stream port register skew at SS
+     -
+     - 30.9 ps (at most 55.6)
+   * - clock slew at TT
+     - 74.8 ps at 40 pins
+     - 69.9 ps at 51 pins
+   * - data slew at SS
+     - 117 pins, worst 424 ps
+     - 87 pins, worst 368.6 ps
+   * - gate-level bench
+     - every run fails
+     - passes (bench driving its inputs from module scope)
+   * - rtl random compare
+     - exp_data[61:60] differ in cycle 0
+     - passes (FIFO change)
+   * - routing rules
+     - one M4 short
+     - clean
+
+The row gates' registers still see 70 ps of clock slew at TT, since a clone
+is sized by its register count and not by its wire, and the last two gate
+enables miss by 6.5 ps; both are for the ECO on the routed database. Setup at the
 row gates, clock slew, skew and insertion from the routed slice, and the
 figures of the gate-level bench and of power that the bench change allows,
 are still to be read from it.
