@@ -23,14 +23,15 @@ Since then the clock gates drive their registers directly (the slice's row
 gate enables, -55.3 ps routed, read +10.5 ps after the tree in
 `slice-route-5`), the top's slices hang on a matched clock tree (240.7 ps from
 the port at SS, the four pins equal, in `top-cts-3`), the top has 20
-scan chains, and the bench drives its inputs so that the gate-level runs pass
-in the command's own bench build. These runs had not reached sign-off when
-this state was written. The largest open items are the flat clock insertion,
+scan chains, and the bench drives its inputs so that the gate-level runs pass.
+The routed slice of `slice-route-5` passes the command's gatesim, rtl and
+routing checks, with setup at -6.5 ps; neither level had a full sign-off run
+in this pass. The largest open items are the flat clock insertion,
 the long scan input nets at the top, and the slice's slew.
 
 ![routed slice](runs/snap_slice_route.png)
 
-The routed slice (run `slice-route-4`): six node banks in the north band,
+The routed slice (run `slice-route-5`): six node banks in the north band,
 two node banks and the two scratch banks in the south band, the four link
 banks at the west end.
 
@@ -41,8 +42,8 @@ banks at the west end.
 | stream rate under overload | one record a cycle | 100 records per 100 cycles | bench `overload` (RTL) |
 | slice cells | about 28,000 (measured at 64 queues) | 28,007 synthesized, 30,209 placed | `slice-route-4`, `signoff` |
 | top cells of its own | about 19,800 (measured) | 19,792 synthesized, 22,113 placed; 142,949 with four slices against the requirements' estimate of about 114,000 | `top-route-1`, `signoff` |
-| slice setup and hold, routed | met at SS and FF | setup -55.3 ps (`func`, SS), +5,478 ps (`shift`); hold +5.5 ps (FF) | `slice-route-4`, `signoff` |
-| slice clock tree | at most 335 ps from the pin (aim 300), 65 ps skew | 326.1 ps (slow view), skew 62.4 ps (`signoff`, registers only) | `slice-route-4` |
+| slice setup and hold, routed | met at SS and FF | setup -6.5 ps (`func`, SS, two row gate enables), +5,470 ps (`shift`); hold +1.0 ps (FF) | `slice-route-5`, `signoff --only slack` |
+| slice clock tree | at most 335 ps from the pin (aim 300), 65 ps skew | mean register arrival 304.2 ps at SS, skew 59.4 ps; clock slew 69.9 ps at TT (60 allowed, open) | `slice-route-5`, `signoff --only clocks` |
 | clock gate to its registers | at most 76 ps | slice 54.9 ps, top 31.0 ps (tree step) | `slice-route-5`, `top-cts-2` |
 | top tree, port to slice pins | at most 240 ps, pins within 10 ps | 240.7 ps at SS (placed, path report), the four pins equal | `top-cts-3` |
 | slice utilization at the start | 53% | 53.1% | `slice-route-4` |
