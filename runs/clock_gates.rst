@@ -126,6 +126,14 @@ slice was not made in this pass. Runs of the command's checks alone on it
      - one M4 short
      - clean
 
+A run of ``--only power,ir`` on the same slice, with the workload on the
+final netlist, passed both checks: 31.25 mW at TT (22.78 mW of it in the
+macros), each 128x64 at 1.610 mW and each 256x32 at 1.213 mW of internal
+power at 900 MHz (estimates from the derived SRAM views), and a static drop
+of 0.79% on VSS and 0.33% on VDD fed at the top's 588 and 560 M6 crossings.
+``scripts/check_drop.py`` with the top's 1.00% of ``top-route-1`` gives 1.79%
+together (2.5% allowed).
+
 The row gates' registers still see 70 ps of clock slew at TT, since a clone
 is sized by its register count and not by its wire, and the last two gate
 enables miss by 6.5 ps; both are for the ECO on the routed database. Setup at the

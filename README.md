@@ -53,8 +53,8 @@ banks at the west end.
 | flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup -119.0 ps and hold -70.5 ps at SS (`func`), insertion 877.5 ps and skew 210.1 ps at SS, 547.5 ps and 132.0 ps at FF (open) | `top-route-1` with `slice-route-4`, `make flat-timing` |
 | top setup and hold, routed | met at SS and FF | setup -80.9 ps (`func`, SS, scan input into a slice), hold -14.3 ps (FF) | `top-route-1`, `signoff` |
 | reset with all flops unknown | no control output unknown | passes at both levels | `make reset-xsim` on the final netlists |
-| static IR drop | 2.5% (top 1.5, slice 1.0) | top 1.00% (estimate, derived SRAM views); slice not measured: the workload fails on its final netlist | `top-route-1`, `signoff` |
-| SRAM power (B2) | 1.6 mW a 128x64, 1.2 mW a 256x32 | 256x32: 1.199 mW internal (estimate); 128x64 not measured | `top-route-1`, `signoff` |
+| static IR drop | 2.5% (top 1.5, slice 1.0) | top 1.00%, slice 0.79%, together 1.79% (estimates, derived SRAM views) | `top-route-1`, `slice-route-5`, `signoff --only power,ir`, `check_drop.py` |
+| SRAM power (B2) | 1.6 mW a 128x64, 1.2 mW a 256x32 | 128x64 1.610 mW, 256x32 1.213 mW internal at 900 MHz (estimates); slice 31.25 mW at TT on the workload | `slice-route-5`, `signoff --only power` |
 | scan chains | 4 a slice, 3 + 1 at the top, under about 1,000 flops, within 10% | slice 943 to 944; top 979 a `clk_core` chain, 176 on `clk_ring` (stitched, not yet routed) | `top-cts-2` |
 | coverage | 90% of lines and branches | top 99.35% and 98.91%, slice 98.97% and 98.70% | `signoff --only coverage` (CI) |
 | mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 | `signoff --only mutants` (CI) |
