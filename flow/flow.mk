@@ -132,10 +132,14 @@ $(eval $(call stamp_rule,slice_grt,flow/orfs/fastroute.tcl,$(FLOW_THREADS)))
 $(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb $(STAMPS)/slice_grt
 	$(ORFS_SLICE) do-5_1_grt
 
-$(eval $(call stamp_rule,slice_route,,$(ROUTE_THREADS)))
+# The router reached one violation by its 20th pass in slice-route-7, and 33
+# more passes (an hour) did not clear it, so it stops at the 25th.
+SLICE_ROUTE_PASSES := 25
+
+$(eval $(call stamp_rule,slice_route,,$(ROUTE_THREADS) $(SLICE_ROUTE_PASSES)))
 
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(STAMPS)/slice_route
-	$(ORFS_SLICE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_SLICE) NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SLICE_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE)/6_final.odb: $(SLICE)/5_route.odb
 	$(ORFS_SLICE) do-finish

@@ -123,6 +123,34 @@ dict for {clock count} $scan_chains {
     lappend placed [list $inst {*}[center $inst]]
   }
   set placed [lsort -integer -index 2 $placed]
+
+  # Each chain begins at the free flop nearest its scan_in pin and ends at the
+  # free flop nearest its scan_out pin, so that the paths between the ports
+  # and the chain stay short at the level above (slice-route-6 gave the top
+  # 65 to 74 ps of setup inside the slice from scan_in to a chain's first
+  # flop in a band far from the pin). The bands are cut from the rest.
+  set ends {}
+  foreach port $ports {
+    set index [lindex $port 0]
+    set pair {}
+    foreach direction {scan_in scan_out} {
+      lassign [bterm_center [$block findBTerm "$direction\[$index\]"]] px py
+      set best -1
+      set best_distance -1
+      set i 0
+      foreach item $placed {
+        set distance [expr {abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+        incr i
+      }
+      lappend pair [lindex $placed $best]
+      set placed [lreplace $placed $best $best]
+    }
+    dict set ends $index $pair
+  }
   set total [llength $placed]
 
   for {set k 0} {$k < $count} {incr k} {
@@ -130,6 +158,7 @@ dict for {clock count} $scan_chains {
     set first [expr {$k * $total / $count}]
     set last [expr {($k + 1) * $total / $count - 1}]
     set band [lrange $placed $first $last]
+    lassign [dict get $ends $index] head tail
 
     set in_bterm [$block findBTerm "scan_in\[$index\]"]
     set out_bterm [$block findBTerm "scan_out\[$index\]"]
@@ -153,9 +182,9 @@ dict for {clock count} $scan_chains {
       [$buffer findITerm Y] connect $source
     }
 
-    # order: nearest neighbour from the input port
-    lassign [bterm_center $in_bterm] x y
-    set order {}
+    # order: the head, then nearest neighbour through the band, then the tail
+    lassign $head head_inst x y
+    set order [list $head_inst]
     set left $band
     while {[llength $left]} {
       set best 0
@@ -175,6 +204,7 @@ dict for {clock count} $scan_chains {
       set x [lindex $item 1]
       set y [lindex $item 2]
     }
+    lappend order [lindex $tail 0]
 
     # stitch: SI of each flop from the previous one's QN
     set net $source

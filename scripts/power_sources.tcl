@@ -1,6 +1,7 @@
 # Feed points for the static drop analysis, as TOML for the sign-off
 # configurations, from the top's database:
-#   top:   a bump on every crossing of an M8 and an M9 strap of one net
+#   top:   a bump on every bump_every-th M8 and M9 strap of one net from
+#          bump_phase, both from the top's settings (flow/top/settings.tcl)
 #   slice: every crossing of a slice M5 supply pin with a top M6 strap of the
 #          same net over u_slice0, in the slice's own coordinates
 # Usage: SNAP_ODB=build/snap_top/6_final.odb SNAP_OUT=build/power \
@@ -15,6 +16,13 @@ foreach name {SNAP_ODB SNAP_OUT} {
 if {![file readable $::env(SNAP_ODB)]} {
   puts "power_sources: cannot read $::env(SNAP_ODB)"
   exit 1
+}
+source [file join [file dirname [file normalize [info script]]] .. flow top settings.tcl]
+foreach name {bump_every bump_phase} {
+  if {![info exists $name]} {
+    puts "power_sources: the top's settings give no $name"
+    exit 1
+  }
 }
 read_db $::env(SNAP_ODB)
 set block [ord::get_db_block]
@@ -74,9 +82,31 @@ proc write_sources {path layer sources} {
 # top: bumps on the M8 and M9 mesh
 set top_sources {}
 foreach net $nets {
-  set points [crossings [strap_boxes $net M8] [strap_boxes $net M9]]
-  if {![llength $points]} {
+  set crossing_points [crossings [strap_boxes $net M8] [strap_boxes $net M9]]
+  if {![llength $crossing_points]} {
     puts "power_sources: no M8 and M9 crossing of $net"
+    exit 1
+  }
+  # the straps' positions in order, and every bump_every-th from the phase
+  set xs [lsort -integer -unique [lmap point $crossing_points {lindex $point 0}]]
+  set ys [lsort -integer -unique [lmap point $crossing_points {lindex $point 1}]]
+  set phase [dict get $bump_phase $net]
+  set bump_xs {}
+  for {set i $phase} {$i < [llength $xs]} {incr i $bump_every} {
+    lappend bump_xs [lindex $xs $i]
+  }
+  set bump_ys {}
+  for {set i $phase} {$i < [llength $ys]} {incr i $bump_every} {
+    lappend bump_ys [lindex $ys $i]
+  }
+  set points {}
+  foreach point $crossing_points {
+    if {[lindex $point 0] in $bump_xs && [lindex $point 1] in $bump_ys} {
+      lappend points $point
+    }
+  }
+  if {![llength $points]} {
+    puts "power_sources: no bump on the $net mesh"
     exit 1
   }
   dict set top_sources $net $points

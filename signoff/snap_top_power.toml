@@ -1,4 +1,4 @@
 # written by scripts/power_sources.tcl from build/snap_top/3_pdn.odb
 [power]
-sources.VDD = [["M9", 136.700, 137.240], ["M9", 136.700, 187.240], ["M9", 136.700, 237.240], ["M9", 136.700, 287.240], ["M9", 136.700, 337.240], ["M9", 136.700, 37.240], ["M9", 136.700, 387.240], ["M9", 136.700, 437.240], ["M9", 136.700, 487.240], ["M9", 136.700, 87.240], ["M9", 186.700, 137.240], ["M9", 186.700, 187.240], ["M9", 186.700, 237.240], ["M9", 186.700, 287.240], ["M9", 186.700, 337.240], ["M9", 186.700, 37.240], ["M9", 186.700, 387.240], ["M9", 186.700, 437.240], ["M9", 186.700, 487.240], ["M9", 186.700, 87.240], ["M9", 36.700, 137.240], ["M9", 36.700, 187.240], ["M9", 36.700, 237.240], ["M9", 36.700, 287.240], ["M9", 36.700, 337.240], ["M9", 36.700, 37.240], ["M9", 36.700, 387.240], ["M9", 36.700, 437.240], ["M9", 36.700, 487.240], ["M9", 36.700, 87.240], ["M9", 86.700, 137.240], ["M9", 86.700, 187.240], ["M9", 86.700, 237.240], ["M9", 86.700, 287.240], ["M9", 86.700, 337.240], ["M9", 86.700, 37.240], ["M9", 86.700, 387.240], ["M9", 86.700, 437.240], ["M9", 86.700, 487.240], ["M9", 86.700, 87.240]]
-sources.VSS = [["M9", 111.700, 112.240], ["M9", 111.700, 12.240], ["M9", 111.700, 162.240], ["M9", 111.700, 212.240], ["M9", 111.700, 262.240], ["M9", 111.700, 312.240], ["M9", 111.700, 362.240], ["M9", 111.700, 412.240], ["M9", 111.700, 462.240], ["M9", 111.700, 62.240], ["M9", 11.700, 112.240], ["M9", 11.700, 12.240], ["M9", 11.700, 162.240], ["M9", 11.700, 212.240], ["M9", 11.700, 262.240], ["M9", 11.700, 312.240], ["M9", 11.700, 362.240], ["M9", 11.700, 412.240], ["M9", 11.700, 462.240], ["M9", 11.700, 62.240], ["M9", 161.700, 112.240], ["M9", 161.700, 12.240], ["M9", 161.700, 162.240], ["M9", 161.700, 212.240], ["M9", 161.700, 262.240], ["M9", 161.700, 312.240], ["M9", 161.700, 362.240], ["M9", 161.700, 412.240], ["M9", 161.700, 462.240], ["M9", 161.700, 62.240], ["M9", 61.700, 112.240], ["M9", 61.700, 12.240], ["M9", 61.700, 162.240], ["M9", 61.700, 212.240], ["M9", 61.700, 262.240], ["M9", 61.700, 312.240], ["M9", 61.700, 362.240], ["M9", 61.700, 412.240], ["M9", 61.700, 462.240], ["M9", 61.700, 62.240]]
+sources.VDD = [["M9", 134.988, 135.528], ["M9", 134.988, 185.528], ["M9", 134.988, 235.528], ["M9", 134.988, 285.528], ["M9", 134.988, 335.528], ["M9", 134.988, 35.528], ["M9", 134.988, 385.528], ["M9", 134.988, 435.528], ["M9", 134.988, 485.528], ["M9", 134.988, 85.528], ["M9", 184.988, 135.528], ["M9", 184.988, 185.528], ["M9", 184.988, 235.528], ["M9", 184.988, 285.528], ["M9", 184.988, 335.528], ["M9", 184.988, 35.528], ["M9", 184.988, 385.528], ["M9", 184.988, 435.528], ["M9", 184.988, 485.528], ["M9", 184.988, 85.528], ["M9", 34.988, 135.528], ["M9", 34.988, 185.528], ["M9", 34.988, 235.528], ["M9", 34.988, 285.528], ["M9", 34.988, 335.528], ["M9", 34.988, 35.528], ["M9", 34.988, 385.528], ["M9", 34.988, 435.528], ["M9", 34.988, 485.528], ["M9", 34.988, 85.528], ["M9", 84.988, 135.528], ["M9", 84.988, 185.528], ["M9", 84.988, 235.528], ["M9", 84.988, 285.528], ["M9", 84.988, 335.528], ["M9", 84.988, 35.528], ["M9", 84.988, 385.528], ["M9", 84.988, 435.528], ["M9", 84.988, 485.528], ["M9", 84.988, 85.528]]
+sources.VSS = [["M9", 119.363, 113.653], ["M9", 119.363, 13.653], ["M9", 119.363, 163.653], ["M9", 119.363, 213.653], ["M9", 119.363, 263.653], ["M9", 119.363, 313.653], ["M9", 119.363, 363.653], ["M9", 119.363, 413.653], ["M9", 119.363, 463.653], ["M9", 119.363, 63.653], ["M9", 169.363, 113.653], ["M9", 169.363, 13.653], ["M9", 169.363, 163.653], ["M9", 169.363, 213.653], ["M9", 169.363, 263.653], ["M9", 169.363, 313.653], ["M9", 169.363, 363.653], ["M9", 169.363, 413.653], ["M9", 169.363, 463.653], ["M9", 169.363, 63.653], ["M9", 19.363, 113.653], ["M9", 19.363, 13.653], ["M9", 19.363, 163.653], ["M9", 19.363, 213.653], ["M9", 19.363, 263.653], ["M9", 19.363, 313.653], ["M9", 19.363, 363.653], ["M9", 19.363, 413.653], ["M9", 19.363, 463.653], ["M9", 19.363, 63.653], ["M9", 69.363, 113.653], ["M9", 69.363, 13.653], ["M9", 69.363, 163.653], ["M9", 69.363, 213.653], ["M9", 69.363, 263.653], ["M9", 69.363, 313.653], ["M9", 69.363, 363.653], ["M9", 69.363, 413.653], ["M9", 69.363, 463.653], ["M9", 69.363, 63.653]]

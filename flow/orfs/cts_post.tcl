@@ -1,8 +1,9 @@
 # After the clock tree (the flow's POST_CTS_TCL, sourced inside a procedure;
 # the flow skips its own repair at this stage).
 #
-# 1. Each SRAM clock pin joins the leaf net of the nearest clock buffer that
-#    drives registers without a clock gate in between, from the same root.
+# 1. Each SRAM clock pin gets a clock buffer of its own, a copy of the
+#    nearest leaf buffer that drives registers without a clock gate in
+#    between, from the same root, fed from that buffer's input net.
 #    Clock gates join the tree as gates_post.tcl describes.
 # 2. The SDC is read again with the tree built, so that the port budgets
 #    count from the registers' mean clock arrival ('signoff help timing').
@@ -68,6 +69,7 @@ foreach net [$block getNets] {
   lappend leaves [list $net $port $x $y]
 }
 
+set ::snap_sram_buffers 0
 foreach entry $::snap_sram_clocks {
   lassign $entry name old_net_name
   set inst [$block findInst $name]
@@ -97,8 +99,22 @@ foreach entry $::snap_sram_clocks {
     puts "cts_post: clock pin drivers and their ports: $drivers, last stop [expr {[info exists ::snap_trace_stop] ? $::snap_trace_stop : {none}}]"
     error "cts_post: no register leaf of $port for $name"
   }
-  [$inst findITerm clk] connect $best
-  puts [format "cts_post: %s on leaf %s, %.1f um away" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+  # An SRAM clock pin loads 25 fF, so two of them on one leaf of twelve
+  # registers gave the leaf's registers 86.8 ps of clock slew at TT
+  # (slice-route-7). A copy of the leaf's buffer keeps the SRAM at the
+  # leaf's delay without loading it.
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set sram_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_[incr ::snap_sram_buffers]"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$::snap_sram_buffers"]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$sram_buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  $sram_buffer setLocation [expr {([lindex [$leaf_buffer getLocation] 0] + $px) / 2}] \
+    [expr {([lindex [$leaf_buffer getLocation] 1] + $py) / 2}]
+  $sram_buffer setPlacementStatus PLACED
+  puts [format "cts_post: %s on %s, a copy of %s %.1f um away" $name [$sram_buffer getName] \
+    [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # clock gates on the tree at their own delay ahead of their registers
@@ -122,6 +138,12 @@ puts [format "cts_post: before repair, setup %.1f ps at slow, hold %.1f ps at fa
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_tree.sdc
 repair_timing_helper
+# Slew and load repair once the clock gates' clones have joined their
+# enable and test enable nets: at slice-route-6 eight clone SE pins on the
+# scan enable tree, which had been sized at placement before the clones
+# existed, reached 347 ps at SS against 320 ps after routing. The margin is
+# above the flow's later global-route repair (SLEW_MARGIN).
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

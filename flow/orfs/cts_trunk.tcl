@@ -116,12 +116,18 @@ estimate_parasitics -placement
 set arrivals [lmap pin $pins {get_property [get_pins [[lindex $pin 0] getName]/$::clock_block_pin] arrival_max_rise}]
 puts [format "cts_post: block clock pins at %s ps" [join [lmap arrival $arrivals {format %.1f $arrival}] {, }]]
 
-# the blocks' insertion, from their slow view
-set handle [open [file join $::env(SLICE_VIEWS) [[[lindex $pins 0 0] getMaster] getName]_slow.lib]]
+# the blocks' mean register arrival from their clock pin at the slow corner,
+# written with their views (flow/top/abstract_slice.tcl). top-route-2 matched
+# the view's latest register (354.5 ps) instead, and the top's registers
+# came out about 50 ps after the slices' mean in flat timing.
+set clock_file [file join $::env(SLICE_VIEWS) [[[lindex $pins 0 0] getMaster] getName]_slow.clock]
+if {[catch {open $clock_file} handle]} {
+  error "cts_post: cannot read $clock_file"
+}
 set view [read $handle]
 close $handle
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $view -> insertion]} {
-  error "cts_post: no clock tree path in the block's view"
+if {![regexp -line {^mean ([-0-9.]+)$} $view -> insertion]} {
+  error "cts_post: no mean register arrival in $clock_file"
 }
 
 # register tree tapped at the mid-height node, then delayed at its root

@@ -41,14 +41,19 @@ export SNAP_FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_pre.tcl
 export POST_CTS_TCL = $(SNAP_ROOT)/flow/orfs/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
+# Leaf clusters of at most 12 registers within 30 um: at slice-route-6 the
+# tree builder's default clusters left one BUFx12 leaf driving 16 pins at
+# 68.7 ps of clock slew at TT (limit 60 ps).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none
 # Margins over the sign-off limits: at slice-route-5 the flow's last setup
 # slack read 22 ps above the command's at the row gate enables, hold came
 # out at +1.0 ps with 15 ps asked, and data slew after routing reached 369 ps
 # at SS where the tree and global-route repairs had met 320 ps on estimates.
-export SETUP_SLACK_MARGIN = 30
+# slice-route-7 then read -7.5 ps at a row gate enable where global route
+# had met +32.5 ps, and 11 data pins at up to 324.7 ps of slew at SS.
+export SETUP_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 20
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 30
 export TNS_END_PERCENT = 100
 
 # routing on M2 to M5; M6 is the top's

@@ -44,3 +44,29 @@ write_timing_model -library_name snap_slice_$corner -cell_name snap_slice \
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/snap_slice.lef
 }
+
+# The register clock arrival over the slice, for the top's tree: the top's
+# own registers are matched to the slices' mean register arrival, not to the
+# latest one that the view's clock tree path gives.
+set_propagated_clock [all_clocks]
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+if {![llength $arrivals]} {
+  error "abstract_slice: no register clock pin found"
+}
+set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+if {$mean <= 0} {
+  error "abstract_slice: mean register clock arrival $mean ps; the tree is not propagated"
+}
+set handle [open $view_dir/snap_slice_$corner.clock w]
+puts $handle "# written by flow/top/abstract_slice.tcl: register clock arrival in ps from clk_core"
+puts $handle [format "registers %d" [llength $arrivals]]
+puts $handle [format "mean %.1f" $mean]
+puts $handle [format "earliest %.1f" [tcl::mathfunc::min {*}$arrivals]]
+puts $handle [format "latest %.1f" [tcl::mathfunc::max {*}$arrivals]]
+close $handle
+puts [format "abstract_slice: %d register clock pins at %.1f ps mean at %s" [llength $arrivals] $mean $corner]

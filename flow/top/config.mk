@@ -70,5 +70,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ADDITIONAL_GDS = $(SNAP_ROOT)/build/snap_slice/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram7.*
 export SKIP_REPORT_METRICS = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay -apply_ndr none
+# Leaf clusters of at most 12 registers within 30 um: in top-route-3 the
+# tree builder's default clusters hung one register 34 um from its leaf
+# (170.8 ps of clock slew at TT, at most 60).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_insertion_delay -apply_ndr none
 export PRE_FINAL_REPORT_TCL = $(SNAP_ROOT)/flow/orfs/final_pre.tcl

@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid. The rails reach M6 through M5 straps, M6 crosses every
-# slice, and the M8 and M9 mesh has a strap of each net every 50 um for bumps
-# on a 50 um grid.
+# slice, and the M8 and M9 mesh has a strap of each net every few um, under
+# bumps on a 50 um grid of each net (settings.tcl).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins

@@ -28,8 +28,15 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set m7_width 0.544
 set m7_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 50.0
+# M8 and M9 carry nothing but the mesh. With a strap of each net every
+# 50 um the top dropped 2.81% (top-route-2), every 10 um 1.63% (top-route-3),
+# at most 1.5%. Straps of 1.9 um (2.0 um is the widest allowed) every
+# 6.25 um keep the 1.0 um spacing of wide metal. Bumps stay on a 50 um grid
+# for each net: every bump_every-th strap from bump_phase.
+set mesh_width 1.9
+set mesh_pitch 6.25
+set bump_every 8
+set bump_phase {VSS 2 VDD 5}
 
 # scan
 set scan_enable_port scan_en
