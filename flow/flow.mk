@@ -141,8 +141,11 @@ $(eval $(call stamp_rule,slice_route,,$(ROUTE_THREADS) $(SLICE_ROUTE_PASSES)))
 $(SLICE)/5_route.odb: $(SLICE)/5_1_grt.odb $(STAMPS)/slice_route
 	$(ORFS_SLICE) NUM_CORES=$(ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(SLICE_ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
+$(eval $(call stamp_rule,slice_eco,flow/load.tcl flow/slice/settings.tcl flow/eco_vt.tcl $(SLICE_SDC),$(FLOW_THREADS)))
+
+$(SLICE)/6_final.odb: $(SLICE)/5_route.odb $(STAMPS)/slice_eco
 	$(ORFS_SLICE) do-finish
+	$(SLICE_STAGE) $(OPENROAD_RUN) flow/eco_vt.tcl 2>&1 | tee $(SLICE)/logs/6_eco_vt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 	$(ORFS_SLICE) do-gds
