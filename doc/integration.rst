@@ -15,7 +15,7 @@ later runs. Every measured figure names the run that gave it.
 Pins
 ----
 
-Pin positions are those of ``top-route-2``. The south edge has no pins.
+Pin positions are those of ``top-route-4``. The south edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +90,10 @@ blocks. The block does not meet it yet.
      - run
    * - ``clk_core``
      - slow (SS, 0.63 V, 100 C)
-     - 726.6
-     - 579.3
-     - 147.4
-     - flat timing of ``top-route-2`` with ``slice-route-6``
+     - 669.3
+     - 541.9
+     - 127.4
+     - flat timing of ``top-route-4`` with ``slice-route-8``
    * - ``clk_core``
      - typical (TT, 0.70 V, 25 C)
      - to be measured
@@ -102,10 +102,10 @@ blocks. The block does not meet it yet.
      -
    * - ``clk_core``
      - fast (FF, 0.77 V, 0 C)
-     - 505.3
-     - 392.9
-     - 112.4
-     - flat timing of ``top-route-2`` with ``slice-route-6``
+     - 464.5
+     - 377.4
+     - 87.1
+     - flat timing of ``top-route-4`` with ``slice-route-8``
    * - ``clk_ring``
      - slow, typical, fast
      - to be measured
@@ -144,7 +144,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS, with its pins on M9. The mesh on M8
-and M9 has a strap of each net every 50 um (1.6 um wide). Until the chip
+and M9 has a strap of each net every 6.25 um (1.9 um wide). Until the chip
 gives its bump map, the block assumes M9 bumps on a 50 um grid, 40 for each
 net, at these points.
 
@@ -155,11 +155,11 @@ net, at these points.
      - x (um)
      - y (um)
    * - VDD
-     - 36.7, 86.7, 136.7, 186.7
-     - 37.24 to 487.24 in steps of 50
+     - 34.988, 84.988, 134.988, 184.988
+     - 35.528 to 485.528 in steps of 50
    * - VSS
-     - 11.7, 61.7, 111.7, 161.7
-     - 12.24 to 462.24 in steps of 50
+     - 19.363, 69.363, 119.363, 169.363
+     - 13.653 to 463.653 in steps of 50
 
 The static drop budget is 2.5% of the supply from these points to any cell,
 of which 1.5% is the top's and 1.0% the slices'. The slices' drop is analysed
@@ -174,24 +174,24 @@ from the points where the top's M6 straps cross them.
      - run
    * - static drop, top
      - 1.5%
-     - 2.81% (19.7 mV), each slice counted at its own power
-     - ``top-route-2``
+     - 1.31% (9.2 mV), each slice counted at its own power
+     - ``top-route-4``
    * - static drop, slice
      - 1.0%
-     - 0.81% (5.7 mV), fed at the top's M6 crossings
-     - ``slice-route-6``
+     - 0.70% (4.9 mV), fed at the top's M6 crossings
+     - ``slice-route-8``
    * - static drop, top and slice together
      - 2.5%
-     - 3.62%
-     - ``top-route-2``, ``slice-route-6``
+     - 2.01%
+     - ``top-route-4``, ``slice-route-8``
    * - power of the block, four slices included
      -
-     - 133.25 mW at TT on the workload
-     - ``top-route-2``
+     - 133.08 mW at TT on the workload
+     - ``top-route-4``
    * - power of a slice
      -
-     - 31.32 mW at TT on the workload
-     - ``slice-route-6``
+     - 31.21 mW at TT on the workload
+     - ``slice-route-8``
 
 Every power and drop figure rests on derived SRAM views and is an estimate.
 
@@ -200,7 +200,9 @@ Scan
 
 The block has full scan with 20 chains. Chain *k* runs from ``scan_in[k]``
 to ``scan_out[k]``, and no chain mixes clocks. The chains are stitched by
-location after placement, each from its port by nearest neighbour. The order
+location after placement. Each begins at the flop nearest its ``scan_in``
+pin, ends at the flop nearest its ``scan_out`` pin, and runs by nearest
+neighbour between them. The order
 of the flops in each chain is written by the stitching step into each level's
 scan chain report. Scan flops have only an inverted output, so the pattern
 tool must trace each chain's polarity from the final netlist.
@@ -217,22 +219,22 @@ tool must trace each chain's polarity from the final netlist.
      - ``clk_core``
      - chain 0 of slices 0 to 3
      - 939
-     - ``slice-route-6``
+     - ``slice-route-8``
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``clk_core``
      - chains 1 to 3 of slices 0 to 3
      - 940
-     - ``slice-route-6``
+     - ``slice-route-8``
    * - 16, 17, 18
      - ``clk_core``
      - top
      - 979 each
-     - ``top-route-2``
+     - ``top-route-4``
    * - 19
      - ``clk_ring``
      - top
      - 176
-     - ``top-route-2``
+     - ``top-route-4``
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -339,39 +341,31 @@ Open misses
      - figure
      - limit
      - run
-   * - top setup, ``func``, SS
-     - -42.3 ps, ``scan_in[0]`` into ``u_slice0``, 4 endpoints; output
-       -2.0 ps at ``scan_out[0]``
-     - 0
-     - ``top-route-2``
    * - top hold, FF
-     - -5.0 ps, ``scan_in[17]`` into the first flop of its chain
+     - -12.3 ps, ``scan_in[17]`` into the first flop of its chain, 3 endpoints
      - 0
-     - ``top-route-2``
-   * - top static drop
-     - 2.81%, 3.62% with the slice's
-     - 1.5%, 2.5% together
-     - ``top-route-2``
-   * - flat timing, ``func``, SS
-     - setup -51.1 ps, hold -37.5 ps, insertion 726.6 ps, skew 147.4 ps
-     - 0, 0, 595 ps, 100 ps
-     - ``top-route-2`` with ``slice-route-6``
-   * - slice slew, SS
-     - 8 pins over, worst 347.1 ps (scan enable of the row clock gates)
-     - 320 ps
-     - ``slice-route-6``
-   * - slice clock slew, TT
-     - 68.7 ps at 11 of 3,759 clock pins
+     - ``top-route-4``
+   * - top clock slew, TT
+     - 163.8 ps at 3 of 3,125 clock pins
      - 60 ps
-     - ``slice-route-6``
-   * - slice clock insertion, slow view
-     - 354.5 ps to the latest register (mean 307.8 ps)
-     - 335 ps
-     - ``slice-route-6``
+     - ``top-route-4``
+   * - flat timing, SS and FF
+     - setup -5.1 ps (SS ``func``), hold -19.4 ps (FF ``shift``), insertion
+       669.3 ps, skew 127.4 ps at SS
+     - 0, 0, 595 ps, 100 ps
+     - ``top-route-4`` with ``slice-route-8``
+   * - slice slew, SS
+     - 21 pins over, worst 345.5 ps (data pins of the state table)
+     - 320 ps
+     - ``slice-route-8``
+   * - slice clock slew, TT
+     - 63.9 ps at 5 of 3,759 clock pins
+     - 60 ps
+     - ``slice-route-8``
    * - levels
      - the top's run needs a passing run of the slice
      -
-     - ``slice-route-6``
+     - ``slice-route-8``
    * - sign-off record
      - no full run has passed at either level
      -

@@ -213,3 +213,43 @@ from ``signoff``.
      - 0
      - 3,087.0
      - `route_2.rst`
+   * - ``slice-route-7``
+     - slice
+     - GDS
+     - -7.5 (``func``, routed)
+     - -13.5
+     - +9.2 (routed, FF)
+     - 0
+     - 1
+     - 4,114.5
+     - `route_3.rst`
+   * - ``top-route-3``
+     - top
+     - GDS
+     - +26.3 (``func``, routed)
+     - 0
+     - -2.8 (routed, FF)
+     - 0
+     - 0
+     -
+     - `route_3.rst`
+   * - ``slice-route-8``
+     - slice
+     - GDS
+     - +55.0 (``func``, routed, after 11 SLVT swaps; -8.3 before)
+     - 0
+     - +8.5 (routed, FF)
+     - 0
+     - 0
+     - 4,118.8
+     - `route_3.rst`
+   * - ``top-route-4``
+     - top
+     - GDS
+     - +29.5 (``func``, routed)
+     - 0
+     - -12.3 (routed, FF)
+     - 0
+     - 0
+     - 3,117.5
+     - `route_3.rst`
