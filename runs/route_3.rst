@@ -144,8 +144,8 @@ among them setup, electrical, DRC, LVS, routing, gatesim, equivalence,
 crossings and power; slack fails on hold at FF and TT (-12.3 ps, 3
 endpoints), clocks on 3 pins of clock slew, and ir only because its pending
 row had nothing left under it (1.31%). That run read the slice's GDS from
-before the swaps; the top's GDS was merged again with the swapped slice and
-DRC and LVS were run once more on it (below).
+before the swaps; the top's GDS was merged again with the swapped slice, and
+a run of DRC and LVS alone on it passed both (DRC 1,242 s on 6 jobs).
 
 The project's own checks on the final databases: the floorplan and scan
 checks pass at both levels (slice 939 to 940 flops a chain, top 979 and 176),
@@ -178,7 +178,11 @@ Left open
   step (RSZ-0060 after 5,919) and was withdrawn.
 - Top clock slew: one leaf of the top's tree drives registers at 162 to
   170 um and at 302 to 324 um of height (about 160 um apart) although the
-  leaf clusters were limited to 30 um. The cause was not found.
+  leaf clusters were limited to 30 um. The leaf (``clkbuf_leaf_123_clk_core``
+  at 203 um) has the same 13 sinks in the database written right after the
+  tree step, so it comes from the tree builder's clustering and not from the
+  gate or repair steps after it. The cause inside the tree builder was not
+  found.
 - Slice data slew (21 pins at 345.5 ps) and clock slew (5 pins at 63.9 ps)
   after routing, and flat timing (above).
 - ``top-route-4`` was placed and its tree built against the views of
