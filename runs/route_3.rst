@@ -190,6 +190,16 @@ Left open
   ``slice-route-8`` give 292.9 ps; its sign-off and flat timing used the
   later views and netlist. A rebuild from a clean checkout builds the top on
   the final slice.
+- A hold and slew ECO with incremental routing was tried on a copy of the
+  routed ``slice-route-7``. The earlier attempt rerouted the whole block
+  because the routed database keeps every net's global-route guides and the
+  detailed router takes every net that has guides; clearing the guides of
+  the nets that keep their wires, and locking the unchanged cells, keeps the
+  route incremental. At a 12 ps hold and 2% slew margin it added 11 cells,
+  rerouted 25 nets and ended clean after three passes of about 10 minutes
+  (slew violations 11 to 0, hold +9.2 to +11.2 ps, setup 2.7 ps worse on a
+  scan enable path). At 25 ps and 25% it added 1,502 cells and 3,637 markers
+  were left after ten router iterations (74 minutes). It is not in the flow.
 - No ``make signoff`` from a clean checkout was run in this pass, and no
   release was cut from it.
 - The failure path of the clock-group section of ``flat-timing`` (a missing
