@@ -313,3 +313,23 @@ from ``signoff``.
      - 0
      - 3,073.5
      - `route_4.rst`
+   * - ``top-route-10``
+     - top
+     - GDS (clean checkout, ``make -k signoff``)
+     - +32.3 (``func``, routed)
+     - 0
+     - +15.2 (routed, FF)
+     - 0
+     - 0
+     -
+     - `route_5.rst`
+   * - ``slice-route-10``
+     - slice
+     - routed (stopped in the ECO; trial)
+     - +51.8 (global route), -13.7 (routed, the ECO's own figure)
+     -
+     - +9.1 (routed, FF, before the ECO)
+     - 0
+     - 4 to 5 (ECO route)
+     -
+     - `route_5.rst`

@@ -11,34 +11,34 @@ slice, two 256x32 at the top), to close at 900 MHz at SS (0.63 V, 100 C).
 
 ## State
 
-Both levels sign off: `signoff run` gives **SIGNOFF PASS** at `snap_slice`
-(`slice-route-9`) and at `snap_top` (`top-route-9`, built on the views of
-`slice-route-9`), with their figures in `runs/signoff.csv`. The project's own
-checks pass on those databases except flat timing, which meets setup and hold
-in every mode and corner but misses the insertion and skew budget at SS
-(618.1 ps against 595 ps, 103.9 ps against 100 ps). The slice was rebuilt
-from its clock tree and the top from placement (`top-route-6` from
-synthesis) on a build folder kept from the third pass; no run of this pass
-started from a clean checkout.
+Both levels sign off from a clean checkout: `make -k signoff` on a fresh
+clone of commit `ed76b87` with an empty build folder (the flow files are the
+same at the head) gave **SIGNOFF PASS** at `snap_slice` (`slice-route-9`) and
+at `snap_top` (`top-route-10`, built on the views of `slice-route-9`) in
+2 h 33 min, and reproduced both runs' figures exactly. The project's own
+checks pass on those databases except flat timing, which meets setup, hold
+and skew in every mode and corner but misses the insertion budget at SS
+(617.9 ps against 595 ps). `runs/signoff.csv` holds the recorded figures of
+`slice-route-9` and `top-route-9` (`signoff run --record`); `top-route-10` was
+signed off by the clean run without `--record`, and its figures are in
+`runs/route_5.rst`.
 
-- Closed in this pass: the slice's data slew and clock slew, the top's hold
-  at the first flop of a chain and its clock slew, flat setup and hold, and
-  the sign-off record of both levels. The routed database of each level now
-  goes through a hold and slew ECO (`flow/eco.tcl`); the top's free leaves
-  and clock gates are balanced to its gated registers, and its trunk wires
-  are spaced from their neighbours.
-- Open: flat insertion and skew at SS (`signoff/pending`, row
-  `flat_timing`), with their causes; the slice's tree spreads over about
-  91 ps across registers and SRAM clock pins together in flat timing
-  (65 ps planned), since the SRAM clock pins arrive up to 21 ps after the
-  latest register.
+- Closed in the last passes: the slice's data slew and clock slew, the top's
+  hold at the first flop of a chain and its clock slew, flat setup, hold and
+  skew, and the sign-off of both levels from a clean checkout. The routed
+  database of each level goes through a hold and slew ECO (`flow/eco.tcl`);
+  the top's free leaves and clock gates are balanced to its gated registers,
+  its trunk wires are spaced from their neighbours, and its register tree is
+  trimmed towards the slices' mean on the routed database.
+- Open: flat insertion at SS (`signoff/pending`, row `flat_timing`). Two
+  groups of sinks each reach about 617 ps: the slices' SRAM clock pins, 21 ps
+  after their latest register, and the top's own gated registers (latest
+  616.9 ps). A trial on the slice's tree (`slice-route-10`, kept out of the
+  flow as `runs/slice_route_10.patch`) took the slice's latest sink 23 ps
+  earlier, but its routed ECO did not close, and it leaves the top's
+  registers where they are.
 
-The signed-off databases were built by the flow at commit `29eff2a`. The
-flow after it trims the top's register tree on the routed database
-(`top-route-10`): flat skew 94.6 ps at SS (passes), insertion 617.9 ps; no
-`signoff run` was made on `top-route-10` yet.
-
-`runs/route_4.rst` gives the causes, the fixes and what is left.
+`runs/route_4.rst` and `runs/route_5.rst` give the causes, the fixes and what is left.
 
 Release 1.0 (tag `v1.0`) was cut from the second pass with its misses listed;
 `runs/release_1_0.rst` records its `signoff run --release`.
@@ -65,8 +65,8 @@ banks at the west end. The routed top is in `runs/snap_top_route.png`.
 | top's own cell density | outside the slices (the 53% start is the slice's) | 13.3% at placement | `top-route-2` |
 | channels between slices | at most 12 um | 10.8 um | `top-route-9`, `make check-final-top` |
 | SLVT share | at most 32% of cells | slice 14.7%, top 27.6% | `slice-route-9`, `top-route-9`, `make check-slvt` |
-| flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup +1.2 ps at SS (`func`), hold +39.4 ps at SS and +7.2 ps at FF (`shift`); insertion 618.1 ps and skew 103.9 ps at SS (open), 427.5 ps and 85.2 ps at FF | `top-route-9` with `slice-route-9`, `make flat-timing` |
-| top setup and hold, routed | met at SS and FF | setup +41.7 ps (`func`, SS), hold +14.7 ps (FF) | `top-route-9`, `signoff` |
+| flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup +1.9 ps at SS (`func`), hold +39.4 ps at SS and +8.1 ps at FF (`shift`); insertion 617.9 ps at SS (open) and skew 94.6 ps; 427.3 ps and 80.3 ps at FF | `top-route-10` with `slice-route-9`, `make flat-timing` (clean checkout) |
+| top setup and hold, routed | met at SS and FF | setup +32.3 ps (`func`, SS), hold +15.2 ps (FF) | `top-route-10`, `signoff` (clean checkout) |
 | reset with all flops unknown | no control output unknown | passes at both levels | `top-route-9`, `slice-route-9`, `make reset-xsim` |
 | static IR drop | 2.5% (top 1.5, slice 1.0) | slice 0.83%, top 1.34% with each slice at its own power, together 2.17% (estimates, derived SRAM views) | `slice-route-9`, `top-route-9`, `signoff`, `check_drop.py` |
 | SRAM power (B2) | 1.6 mW a 128x64, 1.2 mW a 256x32 | 128x64 1.610 mW, 256x32 1.213 mW internal at 900 MHz (estimates, `slice-route-5`); slice 31.86 mW and top with slices 135.16 mW at TT on the workload | `slice-route-5`, `slice-route-9`, `top-route-9`, `signoff` |
