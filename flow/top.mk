@@ -60,8 +60,15 @@ $(TOP)/1_2_yosys.checked: $(TOP)/1_2_yosys.v $(TOP_MACRO_LIST) $(STAMPS)/check_m
 	tclsh flow/check_macros.tcl $< $(TOP_MACRO_LIST)
 	touch $@
 
+# ORFS synthesizes again here when the slice views are newer than its first
+# netlist (a clean checkout makes the views after the top's first synthesis),
+# so the netlist is checked again and the check's mark set before the
+# database, or a second make would rebuild the whole top.
 $(TOP)/1_synth.odb: $(TOP)/1_2_yosys.checked $(SLICE_VIEWS)/snap_slice.lef
 	$(ORFS_TOP) $(CURDIR)/$@
+	tclsh flow/check_macros.tcl $(TOP)/1_2_yosys.v $(TOP_MACRO_LIST)
+	touch $(TOP)/1_2_yosys.checked
+	touch $@
 
 # physical stages
 TOP_STAGE = SNAP_ROOT=$(CURDIR) SNAP_LEVEL=snap_top SNAP_SDC=$(CURDIR)/$(TOP_SDC) \
