@@ -76,3 +76,16 @@ registers reach 616.9 ps in the same flat run, and they are not touched by a
 slice change. Left open: the ECO's route at the SRAM pin (the buffer would
 move one site row out of the pin's access), and the top's late gated
 registers.
+
+Build folder after a clean run
+------------------------------
+
+After the clean run, ``make -n signoff`` in its build folder wanted the whole
+top again: the top's first synthesis ran before the slice views existed, the
+flow's macro check marked that netlist, and ORFS then synthesized the top a
+second time with the views inside the database step, leaving the netlist newer
+than the check's mark. The top's database step now checks the new netlist and
+sets the mark before the database (``flow/top.mk``). With the dates set in
+that order by hand, ``make -n signoff`` in the clean run's build folder runs
+only the sign-off commands; the recipe itself has not yet run from a clean
+checkout.

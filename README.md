@@ -11,17 +11,19 @@ slice, two 256x32 at the top), to close at 900 MHz at SS (0.63 V, 100 C).
 
 ## State
 
-Both levels sign off from a clean checkout: `make -k signoff` on a fresh
-clone of commit `ed76b87` with an empty build folder (the flow files are the
-same at the head) gave **SIGNOFF PASS** at `snap_slice` (`slice-route-9`) and
-at `snap_top` (`top-route-10`, built on the views of `slice-route-9`) in
-2 h 33 min, and reproduced both runs' figures exactly. The project's own
-checks pass on those databases except flat timing, which meets setup, hold
-and skew in every mode and corner but misses the insertion budget at SS
-(617.9 ps against 595 ps). `runs/signoff.csv` holds the recorded figures of
-`slice-route-9` and `top-route-9` (`signoff run --record`); `top-route-10` was
-signed off by the clean run without `--record`, and its figures are in
-`runs/route_5.rst`.
+Both levels sign off from a clean checkout: `make -k signoff` on a fresh clone
+of commit `ed76b87` with an empty build folder gave **SIGNOFF PASS** at
+`snap_slice` (`slice-route-9`) and at `snap_top` (`top-route-10`, built on the
+views of `slice-route-9`) in 2 h 33 min, and reproduced both runs' figures
+exactly. The project's own checks pass on those databases except flat timing,
+which meets setup, hold and skew in every mode and corner but misses the
+insertion budget at SS (617.9 ps against 595 ps). The flow after `ed76b87`
+changes only the top's synthesis recipe: the netlist is checked again after
+ORFS synthesizes it a second time with the slice views, so that a second
+`make` does not rebuild the top; that recipe has not yet run from a clean
+checkout. `runs/signoff.csv` holds the recorded figures of `slice-route-9` and
+`top-route-9` (`signoff run --record`); `top-route-10` was signed off by the
+clean run without `--record`, and its figures are in `runs/route_5.rst`.
 
 - Closed in the last passes: the slice's data slew and clock slew, the top's
   hold at the first flop of a chain and its clock slew, flat setup, hold and
