@@ -77,11 +77,14 @@ est::set_parasitics_src placement
 # 548.8 ps at SS), and flat skew missed by 3.9 ps with the top's earliest
 # register against a slice's latest SRAM pin. Here the slices' mean is the
 # arrival at each slice's clock pin plus the view's mean register arrival.
-# While the top's registers are over $eco_trunk_trim_min ps earlier, the
-# cells ahead of the top's register tree (its tap and root delay) move one
-# at a time to their RVT flavor, about 5 ps each at SS, which keeps their
-# footprint, pins and wires; a move that leaves the means further apart is
-# undone. A buffer of its own (BUFx2) added 21.3 ps, too coarse a step.
+# While the two means are over $eco_trunk_trim_min ps apart, the cells ahead
+# of the top's register tree (its tap and root delay) move one at a time to
+# the next flavor that closes the gap: towards RVT while the top's registers
+# are early, towards SLVT while they are late, about 5 to 12 ps a step at SS,
+# keeping their footprint, pins and wires; a move that leaves the means
+# further apart is undone. A buffer of its own (BUFx2) added 21.3 ps, too
+# coarse a step. The placement estimate reads the top's clock tree wires
+# longer than routed, which can leave the top's registers late as well.
 if {$snap_level eq "snap_top"} {
   set handle [open [file join $::env(SLICE_VIEWS) snap_slice_slow.clock]]
   set view [read $handle]
@@ -120,27 +123,36 @@ if {$snap_level eq "snap_top"} {
   }
   set top_mean [snap_top_register_mean]
   puts [format "eco: top registers at %.1f ps, slices' registers at %.1f ps (slow)" $top_mean $slice_mean]
+  # one step to a slower or a faster flavor
+  set slower {SL L L R}
+  set faster {R L L SL}
   set trims 0
   foreach name [lsort $candidates] {
-    if {$slice_mean - $top_mean <= $eco_trunk_trim_min} {
+    set gap [expr {$slice_mean - $top_mean}]
+    if {abs($gap) <= $eco_trunk_trim_min} {
       break
     }
     set cell [get_cells $name]
     set master [get_property [get_property $cell liberty_cell] name]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
       continue
     }
-    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+    set ladder [expr {$gap > 0 ? $slower : $faster}]
+    if {![dict exists $ladder $flavor]} {
+      continue
+    }
+    set next [dict get $ladder $flavor]
+    replace_cell $cell [lindex [get_lib_cells */$stem$next] 0]
     set moved [snap_top_register_mean]
-    if {abs($slice_mean - $moved) >= abs($slice_mean - $top_mean)} {
+    if {abs($slice_mean - $moved) >= abs($gap)} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      break
+      continue
     }
     set top_mean $moved
     incr trims
-    puts [format "eco: %s to %s, top registers at %.1f ps" $name $slower $top_mean]
+    puts [format "eco: %s to %s, top registers at %.1f ps" $name $stem$next $top_mean]
   }
-  puts "eco: $trims cells ahead of the top's register tree moved to RVT"
+  puts "eco: $trims cells ahead of the top's register tree moved to another flavor"
 }
 
 repair_design -slew_margin $eco_slew_margin

@@ -97,6 +97,10 @@ set trunk_net $net
 set root_net [snap_repeater $block $trunk_master clock_tree_root $trunk_net $trunk_x $mid_y]
 set branch_low [snap_repeater $block $trunk_master clock_branch_0 $root_net $trunk_x $low_y]
 set branch_high [snap_repeater $block $trunk_master clock_branch_1 $root_net $trunk_x $high_y]
+# A repeater ends every leaf at its pin. Without them (top-route-11, routed,
+# SS) the branch repeaters reached the block pins about 16 ps sooner, but
+# with 104 to 117 ps of slew against 29 ps, which the blocks' own trees
+# would then pay for.
 set index 0
 foreach pin $pins branch [list $branch_low $branch_low $branch_high $branch_high] {
   lassign $pin inst pin_x pin_y
@@ -161,10 +165,39 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 set register_arrival [snap_mean_arrival $register_pins]
-set stages [expr {max(0, round(($block_arrival - $register_arrival) / $::clock_delay_step))}]
+# Whole delay stages that leave the top's registers at or before the
+# blocks' registers, then the finer step of each cell's next slower flavor
+# (SLVT to LVT to RVT, about 5 to 12 ps at SS, same footprint) while that
+# brings them closer. Rounded to the nearest stage, the top's registers came
+# out 12.4 ps after the blocks' (2 stages of 23.4 ps), and the input ports'
+# budgets, which follow the top's mean register arrival, then took that from
+# the paths into the blocks.
+set stages [expr {max(0, int(floor(($block_arrival - $register_arrival) / $::clock_delay_step)))}]
 puts [format "cts_post: block registers at %.1f ps (insertion %.1f), %d top registers at %.1f ps, %d root delay stages" \
   $block_arrival $insertion [llength $register_pins] $register_arrival $stages]
 $input disconnect
 $input connect [snap_chain $block $delay_master clock_root_delay $tap_net $stages $trunk_x $mid_y]
 estimate_parasitics -placement
-puts [format "cts_post: top registers now at %.1f ps" [snap_mean_arrival $register_pins]]
+set top_mean [snap_mean_arrival $register_pins]
+set trims 0
+foreach name [concat clock_register_tap [lmap k [lsearch -all [lrepeat $stages x] x] {format clock_root_delay_%d $k}]] {
+  if {$block_arrival - $top_mean <= $::clock_register_trim_min} {
+    break
+  }
+  set cell [get_cells $name]
+  set master [get_property [get_property $cell liberty_cell] name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$stem[dict get {SL L L R} $flavor]] 0]
+  estimate_parasitics -placement
+  set moved [snap_mean_arrival $register_pins]
+  if {abs($block_arrival - $moved) >= abs($block_arrival - $top_mean)} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    estimate_parasitics -placement
+    break
+  }
+  set top_mean $moved
+  incr trims
+}
+puts [format "cts_post: top registers now at %.1f ps, %d cells ahead of them moved to a slower flavor" $top_mean $trims]

@@ -63,9 +63,19 @@ set clock_blocks {snap_slice}
 set clock_block_pin clk_core
 set clock_delay_cell BUFx12_ASAP7_75t_L
 set clock_delay_step 23.4
-set clock_trunk_cell BUFx16f_ASAP7_75t_L
-set clock_trunk_spacing 120.0
+# The block tree's repeaters are SLVT. In LVT the routed top-route-10 reached
+# the block pins at 263 ps at SS, each stage 23 to 37 ps, against the 240 ps
+# planned; the same routed tree with its seven repeaters in SLVT read 228 ps.
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+# Trunk repeater spacing in um. Routed in top-route-10 (SS), the trunk's wire
+# took about 0.098 ps/um + 5.9e-4 ps/um^2 and a BUFx16f stage 28 to 37 ps, so
+# the optimum spacing is about 220 um: 130 um gives the 256 um trunk two
+# segments in place of three.
+set clock_trunk_spacing 130.0
 set clock_trunk_offset 5.4
+# the tree step trims the top's registers towards the blocks' mean register
+# arrival while they are over clock_register_trim_min ps early (cts_trunk.tcl)
+set clock_register_trim_min 4.0
 # spacing of the trunk, root and branch wires from their neighbours, in um:
 # two free tracks on each side
 set clock_trunk_ndr_spacing {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
@@ -106,6 +116,6 @@ set gate_rehang_late 15.0
 # corner, slew margin in percent of the limit
 set eco_hold_margin 15.0
 # the top's registers are trimmed towards the slices' mean register arrival
-# on the routed database while over eco_trunk_trim_min ps early
+# on the routed database while the means are over eco_trunk_trim_min ps apart
 set eco_trunk_trim_min 4.0
 set eco_slew_margin 5
