@@ -89,10 +89,12 @@ run (``+test=NAME``) or the flow run that covers it.
      - slice sign-off drop; flat drop script
    * - B5
      - At the platform's clock wire estimate the trunk to the farthest
-       slice takes about 370 ps, over the 250 ps top-tree budget.
+       slice takes about 370 ps, over the top-tree budget (now 240 ps).
      - minor
-     - The trunk runs on M6 and M7 with repeated ``BUFx12f`` (about 185 ps),
-       and the tree step is given that wire resistance.
+     - The trunk runs on M6 and M7 with ``BUFx16f`` repeaters in SLVT on two
+       trunk segments, and the tree step is given the M6 wire resistance.
+       Routed, the slice pins are reached at 224 to 231 ps at SS
+       (``top-route-12``).
      - flat timing script (insertion and skew)
    * - B6
      - The SRAM inputs need about 58 ps of hold at FF and get about 35 ps
@@ -177,12 +179,15 @@ run (``+test=NAME``) or the flow run that covers it.
        ``slice-route-4``) and no planned change takes 26 ps out of it, so the
        slice would fail its own budget while the flat figure closed.
      - serious
-     - The split is derived again: the top tree at most 240 ps with LVT
-       repeaters (about 210 ps), the slice tree at most 335 ps with 300 ps
-       as the aim, slice skew at most 65 ps and the four slice pins within
-       10 ps, which leaves about 20 ps of the 595 ps.
-     - flat timing at SS and FF, insertion and skew by group (not yet run on
-       a tree built this way)
+     - The split is derived again: the top tree at most 240 ps (planned
+       with LVT repeaters at about 210 ps; built with SLVT repeaters, since
+       the routed LVT tree took about 263 ps), the slice tree at most 335 ps
+       with 300 ps as the aim, slice skew at most 65 ps and the four slice
+       pins within 10 ps, which leaves about 20 ps of the 595 ps.
+     - flat timing at SS and FF, insertion and skew by group
+       (``top-route-12``: slice pins at 224 to 231 ps, insertion 583.0 ps;
+       the slices' SRAM clock pins still reach about 352 ps from the slice
+       pin, over the slice's 335 ps)
    * - C2
      - The state table's row gates ran 134 ps ahead of their registers, two
        buffer levels under each gate, so their enables failed by 55.3 ps.

@@ -261,9 +261,12 @@ Clock and power budgets
    * - budget
      - figure
    * - top tree, ``clk_core`` port to slice clock pins
-     - at most 250 ps, slice pins within 25 ps of each other
+     - at most 240 ps, slice pins within 10 ps of each other
    * - slice tree, clock pin to every flop and macro
-     - at most 300 ps, skew at most 60 ps
+     - at most 335 ps (aim 300), skew at most 65 ps over registers and SRAM
+       clock pins together
+   * - clock gate to its registers
+     - at most 76 ps, so that a row gate's enable meets setup
    * - insertion, top port to any sink (flat)
      - at most 595 ps
    * - skew over all sinks (flat)
@@ -274,14 +277,26 @@ Clock and power budgets
      - at most 32% of cells
 
 The insertion limit of 595 ps matches the traffic manager's pipe and export
-blocks beside the engine. Of it, 250 ps are the top's trunk and 300 ps the
-slice's tree, leaving 45 ps for the difference between corners and for the
-top's own flops, which are matched to the slices' mean sink arrival. The top
-trunk runs from the north edge down the channel beside the slice column on M6
-and M7 with repeated ``BUFx12f`` cells (about 0.42 ps/um at SS), so the
-440 um to the farthest slice take about 185 ps. The platform's clock wire
-estimate of 51 ohm/um would give about 370 ps, so the tree step is given the
-M6 and M7 wire resistance instead.
+blocks beside the engine. Of it, 240 ps are the top's tree and 335 ps the
+slice's tree, leaving about 20 ps. The top's own registers are matched to the
+slices' mean register arrival.
+
+The top tree is a matched binary tree on M6 and M7: a trunk from the clock
+port on the north edge down the channel beside the slice column to the
+midpoint of the four slice clock pins, two equal branches to the midpoints of
+each pin pair, and four equal leaves of about 67 um, each ended by a repeater
+at its slice pin. Every branch of one level has the same length and cell, so
+the four pins track each other at every corner without delay cells. The
+repeaters are ``BUFx16f`` in SLVT, with two trunk segments of about 128 um.
+The plan's LVT repeaters at about 0.42 ps/um would have reached the pins in
+about 210 ps; routed, each LVT stage took 23 to 37 ps at SS and the pins were
+reached at about 263 ps (run ``top-route-10``), while the wire itself took
+about 0.1 ps/um, which puts the optimum spacing near 220 um. With SLVT
+repeaters and two trunk segments the routed pins are reached at 224 to
+231 ps at SS (run ``top-route-12``). The top's own registers are tapped at the
+mid-height node and get their own tree, delayed at its root. The platform's
+clock wire estimate of 51 ohm/um would give about 370 ps, so the tree step is
+given the M6 wire resistance instead.
 
 The slice's supply pins are its M5 straps. The top's M6 straps cross each
 slice at a pitch of at most 18 um, and the slice's drop is analysed with

@@ -333,3 +333,23 @@ from ``signoff``.
      - 4 to 5 (ECO route)
      -
      - `route_5.rst`
+   * - ``top-route-11``
+     - top
+     - routed (trial without leaf repeaters; the ECO stopped on an error)
+     - -3.9 (global route), +39.7 (routed, the ECO's own figure)
+     -
+     - +3.3 (routed, FF, before the ECO)
+     - 0
+     - 0
+     -
+     - `route_6.rst`
+   * - ``top-route-12``
+     - top
+     - GDS
+     - +42.1 (``func``, routed)
+     - 0
+     - +15.3 (routed, FF)
+     - 0
+     - 0
+     -
+     - `route_6.rst`

@@ -11,36 +11,37 @@ slice, two 256x32 at the top), to close at 900 MHz at SS (0.63 V, 100 C).
 
 ## State
 
-Both levels sign off from a clean checkout: `make -k signoff` on a fresh clone
-of commit `ed76b87` with an empty build folder gave **SIGNOFF PASS** at
-`snap_slice` (`slice-route-9`) and at `snap_top` (`top-route-10`, built on the
-views of `slice-route-9`) in 2 h 33 min, and reproduced both runs' figures
-exactly. The project's own checks pass on those databases except flat timing,
-which meets setup, hold and skew in every mode and corner but misses the
-insertion budget at SS (617.9 ps against 595 ps). The flow after `ed76b87`
-changes only the top's synthesis recipe: the netlist is checked again after
-ORFS synthesizes it a second time with the slice views, so that a second
-`make` does not rebuild the top; that recipe has not yet run from a clean
-checkout. `runs/signoff.csv` holds the recorded figures of `slice-route-9` and
-`top-route-9` (`signoff run --record`); `top-route-10` was signed off by the
-clean run without `--record`, and its figures are in `runs/route_5.rst`.
+Both levels sign off and the project's own checks pass, flat timing
+included. `top-route-12` (the top's block clock tree with SLVT repeaters on
+two trunk segments, built on the views of `slice-route-9`) gave **SIGNOFF
+PASS** at `snap_top` (setup +42.1 ps at SS, hold +15.3 ps at FF), and flat
+timing with `slice-route-9` passes: insertion 583.0 ps and skew 97.7 ps at SS
+(limits 595 ps and 100 ps), setup +7.7 ps and hold +8.4 ps at FF. The slice
+(`slice-route-9`) is unchanged since the clean-checkout run of `ed76b87`, which
+gave SIGNOFF PASS at both levels in 2 h 33 min. `runs/signoff.csv` holds the
+recorded figures of `slice-route-9` and `top-route-9` (`signoff run
+--record`); later top runs were signed off without `--record`, and their
+figures are in `runs/route_5.rst` and `runs/route_6.rst`.
 
-- Closed in the last passes: the slice's data slew and clock slew, the top's
-  hold at the first flop of a chain and its clock slew, flat setup, hold and
-  skew, and the sign-off of both levels from a clean checkout. The routed
-  database of each level goes through a hold and slew ECO (`flow/eco.tcl`);
-  the top's free leaves and clock gates are balanced to its gated registers,
-  its trunk wires are spaced from their neighbours, and its register tree is
-  trimmed towards the slices' mean on the routed database.
-- Open: flat insertion at SS (`signoff/pending`, row `flat_timing`). Two
-  groups of sinks each reach about 617 ps: the slices' SRAM clock pins, 21 ps
-  after their latest register, and the top's own gated registers (latest
-  616.9 ps). A trial on the slice's tree (`slice-route-10`, kept out of the
-  flow as `runs/slice_route_10.patch`) took the slice's latest sink 23 ps
-  earlier, but its routed ECO did not close, and it leaves the top's
-  registers where they are.
+- Closed in the last passes: flat insertion (617.9 ps in `top-route-10`),
+  at its cause: the tree from the port to the slice pins took about 263 ps
+  against 240 ps, each LVT repeater 23 to 37 ps; it now takes 224 to 231 ps.
+  Before that: the slice's data slew and clock slew, the top's hold at the
+  first flop of a chain and its clock slew, flat setup, hold and skew, and
+  the sign-off of both levels from a clean checkout. The routed database of
+  each level goes through a hold and slew ECO (`flow/eco.tcl`); the top's
+  free leaves and clock gates are balanced to its gated registers, its trunk
+  wires are spaced from their neighbours, and its register tree is trimmed
+  towards the slices' mean at the tree step and on the routed database.
+- Open (`signoff/pending`, row `slice_clock_tree`): inside the slice the SRAM
+  clock pins reach up to 352 ps from the slice pin, over the slice tree's
+  335 ps, and registers and SRAM pins together spread over about 91 ps
+  against 65 ps. Three attempts have missed it; the last
+  (`slice-route-10`, kept out of the flow as `runs/slice_route_10.patch`)
+  met both in the slice alone, but its routed ECO did not close.
+- Flat skew passes by 2.3 ps, and flat hold at FF by 8.4 ps.
 
-`runs/route_4.rst` and `runs/route_5.rst` give the causes, the fixes and what is left.
+`runs/route_5.rst` and `runs/route_6.rst` give the causes, the fixes and what is left.
 
 Release 1.0 (tag `v1.0`) was cut from the second pass with its misses listed;
 `runs/release_1_0.rst` records its `signoff run --release`.
@@ -57,21 +58,21 @@ banks at the west end. The routed top is in `runs/snap_top_route.png`.
 | enqueue visibility | at most 5 cycles | 0 | bench `workload` (RTL) |
 | stream rate under overload | one record a cycle | 100 records per 100 cycles | bench `overload` (RTL) |
 | slice cells | about 28,000 (measured at 64 queues) | 27,922 synthesized, 32,917 placed | `slice-route-9`, `signoff` |
-| top cells of its own | about 19,800 (measured) | 19,792 synthesized, 23,405 placed; 155,073 placed with four slices against the requirements' estimate of about 114,000 | `top-route-9`, `signoff` |
+| top cells of its own | about 19,800 (measured) | 19,792 synthesized, 23,411 placed; 155,079 placed with four slices against the requirements' estimate of about 114,000 | `top-route-12`, `signoff` |
 | slice setup and hold, routed | met at SS and FF | setup +20.4 ps at SS (`func`) after 24 SLVT swaps (-23.0 ps before), hold +11.6 ps (FF) | `slice-route-9`, `signoff` |
-| slice clock tree | at most 335 ps from the pin (aim 300), 65 ps skew over registers and SRAM clock pins | mean register arrival 296.7 ps at SS, skew 65.7 ps (sign-off figure); latest register 331.0 ps in the slow view; clock slew 44.7 ps at TT; registers and SRAM clock pins together spread over about 91 ps in flat timing (open) | `slice-route-9`, `signoff`, `make flat-timing` |
+| slice clock tree | at most 335 ps from the pin (aim 300), 65 ps skew over registers and SRAM clock pins | mean register arrival 296.7 ps at SS, skew 65.7 ps (sign-off figure); clock slew 44.7 ps at TT; in flat timing (SS) registers up to 331.1 ps and SRAM clock pins up to 352.2 ps from the slice pin, together spread over about 91 ps (open) | `slice-route-9`, `signoff`; `top-route-12`, `make flat-timing` |
 | slice slew, routed | 320 ps | 0 pins over, 301.3 ps worst (SS) | `slice-route-9`, `signoff` |
 | clock gate to its registers | at most 76 ps | slice 44.8 ps, top 45.1 ps (tree step) | `slice-route-9`, `top-route-9` |
-| top tree, port to slice pins | at most 240 ps, pins within 10 ps | about 263 ps at SS (the slices' mean register arrival in flat timing less the view's 284.9 ps); the four slices' registers within 3.5 ps of each other on average (open) | `top-route-9`, `make flat-timing` |
+| top tree, port to slice pins | at most 240 ps, pins within 10 ps | 224.2 to 230.9 ps at SS (routed, extracted), within 6.7 ps; 26.6 to 26.8 ps of slew at the pins | `top-route-12` |
 | slice utilization at the start | 53% | 53.0% | `slice-route-9`, `make check-final-slice` |
 | top's own cell density | outside the slices (the 53% start is the slice's) | 13.3% at placement | `top-route-2` |
 | channels between slices | at most 12 um | 10.8 um | `top-route-9`, `make check-final-top` |
 | SLVT share | at most 32% of cells | slice 14.7%, top 27.6% | `slice-route-9`, `top-route-9`, `make check-slvt` |
-| flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup +1.9 ps at SS (`func`), hold +39.4 ps at SS and +8.1 ps at FF (`shift`); insertion 617.9 ps at SS (open) and skew 94.6 ps; 427.3 ps and 80.3 ps at FF | `top-route-10` with `slice-route-9`, `make flat-timing` (clean checkout) |
-| top setup and hold, routed | met at SS and FF | setup +32.3 ps (`func`, SS), hold +15.2 ps (FF) | `top-route-10`, `signoff` (clean checkout) |
+| flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup +7.7 ps at SS (`func`), hold +35.5 ps at SS and +8.4 ps at FF (`shift`); insertion 583.0 ps and skew 97.7 ps at SS; 419.4 ps and 87.0 ps at FF | `top-route-12` with `slice-route-9`, `make flat-timing` |
+| top setup and hold, routed | met at SS and FF | setup +42.1 ps (`func`, SS), hold +15.3 ps (FF); clock skew 90.0 ps, port skew 39.8 ps, clock slew 42.1 ps (TT) | `top-route-12`, `signoff` |
 | reset with all flops unknown | no control output unknown | passes at both levels | `top-route-9`, `slice-route-9`, `make reset-xsim` |
-| static IR drop | 2.5% (top 1.5, slice 1.0) | slice 0.83%, top 1.34% with each slice at its own power, together 2.17% (estimates, derived SRAM views) | `slice-route-9`, `top-route-9`, `signoff`, `check_drop.py` |
-| SRAM power (B2) | 1.6 mW a 128x64, 1.2 mW a 256x32 | 128x64 1.610 mW, 256x32 1.213 mW internal at 900 MHz (estimates, `slice-route-5`); slice 31.86 mW and top with slices 135.16 mW at TT on the workload | `slice-route-5`, `slice-route-9`, `top-route-9`, `signoff` |
+| static IR drop | 2.5% (top 1.5, slice 1.0) | slice 0.83%, top 1.34% with each slice at its own power, together 2.17% (estimates, derived SRAM views) | `slice-route-9`, `top-route-12`, `signoff`, `check_drop.py` |
+| SRAM power (B2) | 1.6 mW a 128x64, 1.2 mW a 256x32 | 128x64 1.610 mW, 256x32 1.213 mW internal at 900 MHz (estimates, `slice-route-5`); slice 31.86 mW and top with slices 135.18 mW at TT on the workload | `slice-route-5`, `slice-route-9`, `top-route-12`, `signoff` |
 | scan chains | 4 a slice, 3 + 1 at the top, under about 1,000 flops, within 10% | slice 939 to 940; top 979 a `clk_core` chain, 176 on `clk_ring`; every chain shifts | `slice-route-9`, `top-route-9`, `make scan-shift` |
 | coverage | 90% of lines and branches | top 99.35% and 98.91%, slice 98.97% and 98.70% | `signoff --only coverage` (CI) |
 | mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 | `signoff --only mutants` (CI) |
