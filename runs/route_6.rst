@@ -80,6 +80,30 @@ Figures, all at SS unless marked:
   ``u_slice2/u_node_memory.g_bank[1]`` at 583.1 ps; the top's registers reach
   580.6 ps (mean 513.3 ps).
 
+- ``signoff run`` at ``snap_top`` (``top-route-12``, not recorded; the
+  check ``record`` finds its figures within 2% of ``top-route-9``'s): **SIGNOFF
+  PASS**, 30 checks (DRC in 1,440 s). Setup +42.1 ps at SS (``scan_in[2]``
+  into ``u_slice0``), hold +15.3 ps at FF, clock skew 90.0 ps, port skew
+  39.8 ps, clock slew 42.1 ps (TT), 135.18 mW, drop 1.34%, 23,411 placed
+  cells; ``check_drop.py`` with ``slice-route-9``: 2.17%.
+
+The slice's views and the derate
+--------------------------------
+
+The slice's view reads its input checks more optimistically than flat timing
+(``top-route-12``: setup +42.1 ps on ``scan_in[2]`` into ``u_slice0`` in the
+top's sign-off against +7.7 ps flat on the same chain's first flop; hold
++15.3 ps at FF against +8.4 ps flat at a slice input register). Part of the
+cause: ``write_timing_model`` leaves the SDC's derates out. The slow view
+written once with the slice's SDC and once with every derate set to 1.0
+(``flow/top/abstract_slice.tcl`` on ``slice-route-9``) came out identical in
+every value, while flat timing derates the slice's own clock path (about
+285 ps from the slice pin at SS) by 5% and its internal data path as well,
+about 14 ps and more on each check. The input slew at the slices' scan pins
+in the top is 31 to 35 ps, so the views' scalar checks lose little there.
+The rest of the difference was not traced. Flat timing stays the measure of
+the paths across the slice boundary.
+
 Seen and left alone
 -------------------
 
