@@ -87,6 +87,30 @@ Figures, all at SS unless marked:
   39.8 ps, clock slew 42.1 ps (TT), 135.18 mW, drop 1.34%, 23,411 placed
   cells; ``check_drop.py`` with ``slice-route-9``: 2.17%.
 
+Clean checkout, ``make -k signoff``
+-----------------------------------
+
+A fresh clone of commit ``9715877`` with an empty build folder ran
+``make -k signoff`` in 2 h 30 min (``real 149m31s``; the same thread counts as
+before). The slice's ECO needed a second attempt (two violations left by the
+first, the blocking nets' wires removed in the second), as in the kept
+build folder.
+
+- ``signoff run`` at ``snap_slice``: **SIGNOFF PASS**, 28 checks, with the
+  figures of ``slice-route-9`` (setup +20.4 ps, hold +11.6 ps, skew 65.7 ps,
+  port skew 43.9 ps, clock slew 44.7 ps, 31.86 mW, drop 0.83%, 32,917 placed).
+- ``signoff run`` at ``snap_top``: **SIGNOFF PASS**, 29 checks (``lock`` has
+  nothing to compare in a clone outside the project's folder), with the
+  figures of ``top-route-12`` above.
+- Own checks: floorplan at both levels, channels 10.8 um, SLVT 14.7% and
+  27.6%, scan shift through all 4 and 20 chains, four-state reset at both
+  levels, every broken-netlist case caught, ``check_drop`` 2.17%, and flat
+  timing **PASS** with the figures of ``flat_timing_top_route_12.txt`` (run
+  time 520 s).
+- ``make -n signoff`` in that build folder afterwards runs only the content
+  stamps, the sign-off runs and the checks: the top's synthesis recipe of
+  ``19f9199`` no longer rebuilds the top after a clean build.
+
 The slice's views and the derate
 --------------------------------
 

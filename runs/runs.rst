@@ -345,7 +345,7 @@ from ``signoff``.
      - `route_6.rst`
    * - ``top-route-12``
      - top
-     - GDS
+     - GDS (clean checkout, ``make -k signoff``)
      - +42.1 (``func``, routed)
      - 0
      - +15.3 (routed, FF)

@@ -11,17 +11,20 @@ slice, two 256x32 at the top), to close at 900 MHz at SS (0.63 V, 100 C).
 
 ## State
 
-Both levels sign off and the project's own checks pass, flat timing
-included. `top-route-12` (the top's block clock tree with SLVT repeaters on
-two trunk segments, built on the views of `slice-route-9`) gave **SIGNOFF
-PASS** at `snap_top` (setup +42.1 ps at SS, hold +15.3 ps at FF), and flat
-timing with `slice-route-9` passes: insertion 583.0 ps and skew 97.7 ps at SS
-(limits 595 ps and 100 ps), setup +7.7 ps and hold +8.4 ps at FF. The slice
-(`slice-route-9`) is unchanged since the clean-checkout run of `ed76b87`, which
-gave SIGNOFF PASS at both levels in 2 h 33 min. `runs/signoff.csv` holds the
-recorded figures of `slice-route-9` and `top-route-9` (`signoff run
---record`); later top runs were signed off without `--record`, and their
-figures are in `runs/route_5.rst` and `runs/route_6.rst`.
+Both levels sign off from a clean checkout and the project's own checks pass,
+flat timing included: `make -k signoff` on a fresh clone of commit `9715877`
+with an empty build folder (2 h 30 min) gave **SIGNOFF PASS** at `snap_slice`
+(`slice-route-9`) and at `snap_top` (`top-route-12`, the top's block clock
+tree with SLVT repeaters on two trunk segments, built on the views of
+`slice-route-9`), and every own check passed: flat timing with insertion
+583.0 ps and skew 97.7 ps at SS (limits 595 ps and 100 ps), floorplan and
+channels, SLVT share, scan shift, four-state reset, the broken-netlist cases
+and the combined drop. Its figures equal those of the runs made in the kept
+build folder. `runs/signoff.csv` holds the recorded figures of
+`slice-route-9` and `top-route-9` (`signoff run --record`); later top runs
+were signed off without `--record` (the check `record` finds their figures
+within 2% of it), and their figures are in `runs/route_5.rst` and
+`runs/route_6.rst`.
 
 - Closed in the last passes: flat insertion (617.9 ps in `top-route-10`),
   at its cause: the tree from the port to the slice pins took about 263 ps
@@ -40,6 +43,11 @@ figures are in `runs/route_5.rst` and `runs/route_6.rst`.
   (`slice-route-10`, kept out of the flow as `runs/slice_route_10.patch`)
   met both in the slice alone, but its routed ECO did not close.
 - Flat skew passes by 2.3 ps, and flat hold at FF by 8.4 ps.
+- The slice's views are written without the SDC's derates
+  (`write_timing_model` gave identical views with and without them), so the
+  top's sign-off reads the checks at the slice inputs optimistically (setup
+  +42.1 ps on `scan_in[2]` into `u_slice0` against +7.7 ps flat); flat timing
+  is the measure of those paths. The rest of that difference was not traced.
 
 `runs/route_5.rst` and `runs/route_6.rst` give the causes, the fixes and what is left.
 
@@ -66,14 +74,14 @@ banks at the west end. The routed top is in `runs/snap_top_route.png`.
 | top tree, port to slice pins | at most 240 ps, pins within 10 ps | 224.2 to 230.9 ps at SS (routed, extracted), within 6.7 ps; 26.6 to 26.8 ps of slew at the pins | `top-route-12` |
 | slice utilization at the start | 53% | 53.0% | `slice-route-9`, `make check-final-slice` |
 | top's own cell density | outside the slices (the 53% start is the slice's) | 13.3% at placement | `top-route-2` |
-| channels between slices | at most 12 um | 10.8 um | `top-route-9`, `make check-final-top` |
-| SLVT share | at most 32% of cells | slice 14.7%, top 27.6% | `slice-route-9`, `top-route-9`, `make check-slvt` |
-| flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup +7.7 ps at SS (`func`), hold +35.5 ps at SS and +8.4 ps at FF (`shift`); insertion 583.0 ps and skew 97.7 ps at SS; 419.4 ps and 87.0 ps at FF | `top-route-12` with `slice-route-9`, `make flat-timing` |
-| top setup and hold, routed | met at SS and FF | setup +42.1 ps (`func`, SS), hold +15.3 ps (FF); clock skew 90.0 ps, port skew 39.8 ps, clock slew 42.1 ps (TT) | `top-route-12`, `signoff` |
-| reset with all flops unknown | no control output unknown | passes at both levels | `top-route-9`, `slice-route-9`, `make reset-xsim` |
+| channels between slices | at most 12 um | 10.8 um | `top-route-12`, `make check-final-top` (clean checkout) |
+| SLVT share | at most 32% of cells | slice 14.7%, top 27.6% | `slice-route-9`, `top-route-12`, `make check-slvt` (clean checkout) |
+| flat timing | setup and hold met, insertion 595 ps, skew 100 ps | setup +7.7 ps at SS (`func`), hold +35.5 ps at SS and +8.4 ps at FF (`shift`); insertion 583.0 ps and skew 97.7 ps at SS; 419.4 ps and 87.0 ps at FF | `top-route-12` with `slice-route-9`, `make flat-timing` (clean checkout) |
+| top setup and hold, routed | met at SS and FF | setup +42.1 ps (`func`, SS), hold +15.3 ps (FF); clock skew 90.0 ps, port skew 39.8 ps, clock slew 42.1 ps (TT) | `top-route-12`, `signoff` (clean checkout) |
+| reset with all flops unknown | no control output unknown | passes at both levels | `top-route-12`, `slice-route-9`, `make reset-xsim` (clean checkout) |
 | static IR drop | 2.5% (top 1.5, slice 1.0) | slice 0.83%, top 1.34% with each slice at its own power, together 2.17% (estimates, derived SRAM views) | `slice-route-9`, `top-route-12`, `signoff`, `check_drop.py` |
 | SRAM power (B2) | 1.6 mW a 128x64, 1.2 mW a 256x32 | 128x64 1.610 mW, 256x32 1.213 mW internal at 900 MHz (estimates, `slice-route-5`); slice 31.86 mW and top with slices 135.18 mW at TT on the workload | `slice-route-5`, `slice-route-9`, `top-route-12`, `signoff` |
-| scan chains | 4 a slice, 3 + 1 at the top, under about 1,000 flops, within 10% | slice 939 to 940; top 979 a `clk_core` chain, 176 on `clk_ring`; every chain shifts | `slice-route-9`, `top-route-9`, `make scan-shift` |
+| scan chains | 4 a slice, 3 + 1 at the top, under about 1,000 flops, within 10% | slice 939 to 940; top 979 a `clk_core` chain, 176 on `clk_ring`; every chain shifts | `slice-route-9`, `top-route-12`, `make scan-shift` (clean checkout) |
 | coverage | 90% of lines and branches | top 99.35% and 98.91%, slice 98.97% and 98.70% | `signoff --only coverage` (CI) |
 | mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 | `signoff --only mutants` (CI) |
 
