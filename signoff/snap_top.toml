@@ -67,8 +67,8 @@ reason = "the response is held from before the acknowledge toggle until the next
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.exp_data"]
-to = ["u_export_merger.record_data"]
+from = ["u_slice*.exp_data[60]", "u_slice*.exp_data[61]"]
+to = ["u_export_merger.record_data[60]", "u_export_merger.record_data[61]"]
 reason = "a slice drives record bits 61:60 as constant 0, since its local queue numbers have six bits (interface description, section Records), so the hardened slice's view gives those two outputs no clock; the other bits are timed on clk_core"
 
 [[crossing]]

@@ -107,6 +107,21 @@ else
   expect_fail clock_buffer 'clock pins see no clock'
 fi
 
+# The corner sessions write no clock groups, or a line cut short. Both must
+# fail the run even though every other figure passes.
+real_sta=$(command -v sta)
+for groups in missing garbled; do
+  make_case groups_$groups
+  dir=$work/groups_$groups
+  mkdir -p "$dir/bin"
+  ln -s "$root/tests/flat_timing/sta_stub.sh" "$dir/bin/sta"
+  case $groups in
+    missing) pattern='wrote no clock groups' ;;
+    garbled) pattern='clock group line not understood' ;;
+  esac
+  PATH=$dir/bin:$PATH REAL_STA=$real_sta STUB_GROUPS=$groups expect_fail groups_$groups "$pattern"
+done
+
 if [ $failures -ne 0 ]; then
   echo "flat_timing tests: FAIL $failures cases"
   exit 1
