@@ -28,9 +28,8 @@ for level in snap_slice snap_top; do
     inputs+=("${database[$level]}/6_final.$suffix")
   done
   for mode in "${modes[@]}"; do
-    inputs+=("flow/constraints/${level}_$mode.sdc")
+    inputs+=("$output/sdc/${level}_$mode.sdc")
   done
-  inputs+=("flow/constraints/$level.sdc")
   for corner in "${corners[@]}"; do
     inputs+=("$output/spef/${level}_$corner.spef")
   done
@@ -69,8 +68,18 @@ for corner in "${corners[@]}"; do
     || fail "the $corner view was timed with a driving cell on its ports"
 done
 
-rm -rf "$output"/{gds,lef,lib,netlist,sdc,macros} "$output/MANIFEST"
-mkdir -p "$output"/{gds,lef,lib,netlist,sdc,macros,logs}
+# The SDCs were written from the final databases as plain SDC and read back
+# against the sign-off figures (flow/handoff_sdc.mk), so they stay in place.
+for level in snap_slice snap_top; do
+  for mode in "${modes[@]}"; do
+    sdc=$output/sdc/${level}_$mode.sdc
+    newer "$sdc" "${database[$level]}/6_final.odb"
+    ! grep -Eq '^\s*(source|proc)\b|/opt/signoff' "$sdc" || fail "$sdc is not plain SDC"
+  done
+done
+
+rm -rf "$output"/{gds,lef,lib,netlist,macros} "$output/MANIFEST"
+mkdir -p "$output"/{gds,lef,lib,netlist,macros,logs}
 
 # layout, views, netlists and constraints
 cp "$slice_views/snap_slice.lef" "$output/lef/"
@@ -80,10 +89,6 @@ done
 for level in snap_slice snap_top; do
   cp "${database[$level]}/6_final.gds" "$output/gds/$level.gds"
   cp "${database[$level]}/6_final.v" "$output/netlist/$level.v"
-  cp "flow/constraints/$level.sdc" "$output/sdc/"
-  for mode in "${modes[@]}"; do
-    cp "flow/constraints/${level}_$mode.sdc" "$output/sdc/"
-  done
 done
 
 # macros in the final databases

@@ -1,0 +1,43 @@
+# hand-off SDC: each level's mode constraints written from the final database
+# as plain SDC, then read back and timed against the sign-off figures
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SDC_WORK = $(HANDOFF_DIR)/sdc_work
+HANDOFF_SDC := $(foreach level,snap_slice snap_top,$(foreach mode,func shift,$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc))
+HANDOFF_SDC_SPEF := $(foreach level,snap_slice snap_top,$(foreach corner,slow fast,$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
+SLICE_SIGNOFF_REPORT ?= build/signoff/snap_slice/report.json
+TOP_SIGNOFF_REPORT ?= build/signoff/snap_top/report.json
+
+.PHONY: handoff-sdc check-handoff-sdc test-handoff-sdc
+
+handoff-sdc: $(HANDOFF_SDC)
+
+# one session a level and mode, two threads each
+WRITE_HANDOFF_SDC = mkdir -p $(@D) $(HANDOFF_DIR)/logs && \
+  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$* HANDOFF_ODB=$(2)/6_final.odb HANDOFF_OUT=$@ HANDOFF_WORK=$(HANDOFF_SDC_WORK) \
+  HANDOFF_SPEF_SLOW=$(HANDOFF_DIR)/spef/$(1)_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF_DIR)/spef/$(1)_fast.spef \
+  SLICE_VIEWS=$(SLICE_VIEWS) nice openroad -no_init -no_splash -threads 2 -exit scripts/handoff_sdc.tcl \
+    > $(HANDOFF_DIR)/logs/sdc_$(1)_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/sdc_$(1)_$*.log; exit 1; }
+
+HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/clock_gate_libraries.tcl flow/load.tcl
+
+$(HANDOFF_DIR)/sdc/snap_slice_%.sdc: $(SLICE)/6_final.odb flow/constraints/snap_slice_%.sdc flow/constraints/snap_slice.sdc \
+    flow/slice/settings.tcl $(HANDOFF_DIR)/spef/snap_slice_slow.spef $(HANDOFF_DIR)/spef/snap_slice_fast.spef $(SRAM_VIEWS) $(HANDOFF_SDC_SCRIPTS)
+	$(call WRITE_HANDOFF_SDC,snap_slice,$(SLICE))
+
+$(HANDOFF_DIR)/sdc/snap_top_%.sdc: $(TOP)/6_final.odb flow/constraints/snap_top_%.sdc flow/constraints/snap_top.sdc \
+    flow/top/settings.tcl $(HANDOFF_DIR)/spef/snap_top_slow.spef $(HANDOFF_DIR)/spef/snap_top_fast.spef \
+    $(SLICE_VIEWS)/snap_slice_slow.lib $(SLICE_VIEWS)/snap_slice_fast.lib $(SRAM_VIEWS) $(HANDOFF_SDC_SCRIPTS)
+	$(call WRITE_HANDOFF_SDC,snap_top,$(TOP))
+
+# The top's sign-off run is named by TOP_SIGNOFF_REPORT; the check refuses a
+# report whose database is not the one the SDC was written from.
+HANDOFF_SDC_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_SDC_WORK) \
+  SLICE=$(SLICE) TOP=$(TOP) SLICE_VIEWS=$(SLICE_VIEWS) \
+  SLICE_SIGNOFF_REPORT=$(SLICE_SIGNOFF_REPORT) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT)
+
+check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_SDC_SPEF)
+	$(HANDOFF_SDC_CHECK) nice sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
+
+# the check must reject a missing report and a budget moved by 20 ps
+test-handoff-sdc: $(HANDOFF_DIR)/sdc/snap_slice_func.sdc $(HANDOFF_DIR)/spef/snap_slice_fast.spef
+	$(HANDOFF_SDC_CHECK) tests/handoff_sdc_bad.sh
