@@ -10,6 +10,7 @@ all: place-slice
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/top_views.mk
 -include flow/handoff.mk
 
 # lock, design, bench, coverage and mutants at both levels

@@ -1,7 +1,7 @@
 # hand-off to the chip team
 # The slice's LEF and Liberty are the views that the top was built and signed
 # off with, so they are taken as they stand rather than written again. The
-# SDCs are written from the final databases (flow/handoff_sdc.mk).
+# top's views come from flow/top_views.mk and the SDCs from flow/handoff_sdc.mk.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SPEF := $(foreach level,snap_slice snap_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
@@ -10,8 +10,8 @@ include flow/handoff_sdc.mk
 
 .PHONY: handoff
 
-handoff: views-slice $(SLICE)/6_final.gds $(TOP)/6_final.gds $(MACRO_LIST) $(HANDOFF_SPEF) check-handoff-sdc
-	SLICE=$(SLICE) TOP=$(TOP) SLICE_VIEWS=$(SLICE_VIEWS) MACRO_LIST=$(MACRO_LIST) scripts/handoff.sh $(HANDOFF_DIR)
+handoff: views-slice views-top compare-top-model $(SLICE)/6_final.gds $(TOP)/6_final.gds $(MACRO_LIST) $(HANDOFF_SPEF) check-handoff-sdc
+	SLICE=$(SLICE) TOP=$(TOP) SLICE_VIEWS=$(SLICE_VIEWS) TOP_VIEWS=$(TOP_VIEWS) MACRO_LIST=$(MACRO_LIST) scripts/handoff.sh $(HANDOFF_DIR)
 
 # parasitics, one session a corner
 EXTRACT_SPEF = mkdir -p $(@D) $(HANDOFF_DIR)/logs && \

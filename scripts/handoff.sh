@@ -5,6 +5,7 @@ output=${1:?usage: handoff.sh OUTPUT}
 slice=${SLICE:-build/snap_slice}
 top=${TOP:-build/snap_top}
 slice_views=${SLICE_VIEWS:-$slice/views}
+top_views=${TOP_VIEWS:-$top/views}
 macro_list=${MACRO_LIST:-build/macros/permitted.txt}
 withdrawn=fakeram_256x64
 corners=(slow typical fast)
@@ -36,7 +37,9 @@ for level in snap_slice snap_top; do
 done
 for corner in "${corners[@]}"; do
   inputs+=("$slice_views/snap_slice_$corner.lib" "$slice_views/snap_slice_$corner.sdc")
+  inputs+=("$top_views/snap_top_$corner.lib" "$top_views/snap_top_$corner.sdc")
 done
+inputs+=("$top_views/snap_top.lef" "$top_views/compare/report.txt")
 for file in "${inputs[@]}"; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
@@ -50,6 +53,11 @@ for corner in "${corners[@]}"; do
   newer "$slice_views/snap_slice_$corner.lib" "$slice/6_final.odb"
 done
 newer "$top/6_final.gds" "$slice/6_final.gds"
+newer "$top_views/snap_top.lef" "$top/6_final.odb"
+for corner in "${corners[@]}"; do
+  newer "$top_views/snap_top_$corner.lib" "$top/6_final.odb"
+done
+newer "$top_views/compare/report.txt" "$top_views/snap_top_slow.lib"
 for level in snap_slice snap_top; do
   newer "${database[$level]}/6_final.gds" "${database[$level]}/6_final.odb"
   for corner in "${corners[@]}"; do
@@ -66,6 +74,11 @@ for corner in "${corners[@]}"; do
   grep -Eq "^ *nom_voltage *: *${voltage[$corner]};" "$lib" || fail "$lib is not at ${voltage[$corner]} V"
   ! grep -q set_driving_cell "$slice_views/snap_slice_$corner.sdc" \
     || fail "the $corner view was timed with a driving cell on its ports"
+  lib=$top_views/snap_top_$corner.lib
+  grep -q "^library (snap_top_$corner)" "$lib" || fail "$lib is not the library snap_top_$corner"
+  grep -Eq "^ *nom_voltage *: *${voltage[$corner]};" "$lib" || fail "$lib is not at ${voltage[$corner]} V"
+  ! grep -q set_driving_cell "$top_views/snap_top_$corner.sdc" \
+    || fail "the top's $corner view was timed with a driving cell on its ports"
 done
 
 # The SDCs were written from the final databases as plain SDC and read back
@@ -78,14 +91,15 @@ for level in snap_slice snap_top; do
   done
 done
 
-rm -rf "$output"/{gds,lef,lib,netlist,macros} "$output/MANIFEST"
-mkdir -p "$output"/{gds,lef,lib,netlist,macros,logs}
+rm -rf "$output"/{gds,lef,lib,netlist,macros,reports} "$output/MANIFEST"
+mkdir -p "$output"/{gds,lef,lib,netlist,macros,reports,logs}
 
 # layout, views, netlists and constraints
-cp "$slice_views/snap_slice.lef" "$output/lef/"
+cp "$slice_views/snap_slice.lef" "$top_views/snap_top.lef" "$output/lef/"
 for corner in "${corners[@]}"; do
-  cp "$slice_views/snap_slice_$corner.lib" "$output/lib/"
+  cp "$slice_views/snap_slice_$corner.lib" "$top_views/snap_top_$corner.lib" "$output/lib/"
 done
+cp "$top_views/compare/report.txt" "$output/reports/snap_top_view_against_flat.txt"
 for level in snap_slice snap_top; do
   cp "${database[$level]}/6_final.gds" "$output/gds/$level.gds"
   cp "${database[$level]}/6_final.v" "$output/netlist/$level.v"
@@ -176,7 +190,7 @@ tree=clean
 (
   cd "$output"
   printf 'path\tbytes\tsha256\tcommit\ttree\n'
-  find gds lef lib netlist sdc spef macros -type f ! -name '*.partial' | LC_ALL=C sort | while read -r file; do
+  find gds lef lib netlist sdc spef macros reports -type f ! -name '*.partial' | LC_ALL=C sort | while read -r file; do
     printf '%s\t%s\t%s\t%s\t%s\n' "$file" "$(stat -c %s "$file")" \
       "$(sha256sum "$file" | cut -d' ' -f1)" "$commit" "$tree"
   done
