@@ -40,6 +40,7 @@ for corner in "${corners[@]}"; do
   inputs+=("$top_views/snap_top_$corner.lib" "$top_views/snap_top_$corner.sdc")
 done
 inputs+=("$top_views/snap_top.lef" "$top_views/compare/report.txt")
+inputs+=("$slice/reports/scan_chains.txt" "$top/reports/scan_chains.txt")
 for file in "${inputs[@]}"; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
@@ -100,6 +101,9 @@ for corner in "${corners[@]}"; do
   cp "$slice_views/snap_slice_$corner.lib" "$top_views/snap_top_$corner.lib" "$output/lib/"
 done
 cp "$top_views/compare/report.txt" "$output/reports/snap_top_view_against_flat.txt"
+for level in snap_slice snap_top; do
+  cp "${database[$level]}/reports/scan_chains.txt" "$output/reports/${level}_scan_chains.txt"
+done
 for level in snap_slice snap_top; do
   cp "${database[$level]}/6_final.gds" "$output/gds/$level.gds"
   cp "${database[$level]}/6_final.v" "$output/netlist/$level.v"
