@@ -8,16 +8,18 @@ corner. It contains four placements of the hardened slice ``snap_slice``
 to M7, and M8 and M9 carry only the block's power mesh. The block is to be
 placed beside the traffic manager's pipe and export blocks.
 
-Both levels sign off (SIGNOFF PASS at ``snap_slice`` in ``slice-route-9`` and
-at ``snap_top`` in ``top-route-9``), but the block misses its clock budget
-in flat timing. The misses that still stand are listed in the section Open
-misses, and the figures marked "to be measured" will come from later runs.
-Every measured figure names the run that gave it.
+The released design is ``slice-route-9`` with ``top-route-12``, tagged
+``v1.1``. Both levels give SIGNOFF PASS, and flat timing of the whole block
+from the netlists and SPEF of both levels meets setup, hold, insertion and
+skew at SS and FF. One budget inside the slice is open (section Open items).
+Every figure below names the run that gave it.
 
 Pins
 ----
 
-Pin positions are those of ``top-route-4``. The south edge has no pins.
+The positions are read from the final database of ``top-route-12`` by
+``scripts/pin_groups.tcl``. Each position is the centre of the pin, along its
+edge, from the south-west corner of the block. The south edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +36,13 @@ Pin positions are those of ``top-route-4``. The south edge has no pins.
      - 450 ps input
    * - west
      - M4
-     - ``trig_valid``, ``trig_queue``, ``trig_ready``
+     - ``trig_queue``, ``trig_ready``, ``trig_valid``
      - y = 490.4 to 499.0
      - 450 ps input and output
    * - east
      - M4
-     - ``m_axis_*``
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``,
+       ``m_axis_tid``, ``m_axis_tdata``
      - y = 210.8 to 276.1
      - 555 ps output and input, 10 fF on each output
    * - north
@@ -50,18 +53,18 @@ Pin positions are those of ``top-route-4``. The south edge has no pins.
        on ``clk_ring``)
    * - north
      - M5
-     - ``ring_in_*``
+     - ``ring_in_valid``, ``ring_in_data``
      - x = 48.3 to 94.4
      - 4.5 ns input on ``clk_ring``
    * - north
      - M5
-     - ``ring_out_*``
+     - ``ring_out_valid``, ``ring_out_data``
      - x = 95.4 to 141.5
      - 4.5 ns output on ``clk_ring``
    * - north
      - M5
      - ``rst_core_n``, ``clk_core``, ``clk_ring``, ``rst_ring_n``
-     - x = 159.5 to 162.4
+     - x = 159.5, 160.5, 161.4, 162.4
      - resets asynchronous (section Resets)
 
 Budgets count from the mean clock arrival at the block's registers. Every
@@ -74,58 +77,96 @@ Clocks
 ------
 
 ``clk_core`` (900 MHz in ``func``, 100 MHz in ``shift``) and ``clk_ring``
-(100 MHz) enter on the north edge at x = 160.5 um and x = 161.4 um. They are
-asynchronous to each other. The chip must deliver each clock to its pin and
-balance against the insertion below, which the block adds inside. The budget
-is 595 ps of insertion from the ``clk_core`` pin to any register or SRAM
-clock pin, with at most 100 ps of skew over them, to match the neighbouring
-blocks. The block does not meet it yet.
+(100 MHz) enter on the north edge. They are asynchronous to each other. The
+chip must deliver each clock to its pin and balance against the insertion
+below, which the block adds inside. The budget is 595 ps of insertion from
+the ``clk_core`` pin to any register or SRAM clock pin, with at most 100 ps of
+skew over them, to match the neighbouring blocks.
 
-.. list-table:: Insertion from the clock pin, every register and SRAM clock pin of both levels
+The figures come from flat timing (``make flat-timing``) of ``top-route-12``
+with ``slice-route-9`` in ``func``, with the late derate of 5%, and with the
+pin driven by ``BUFx4_ASAP7_75t_L`` as the constraints assume.
+
+.. list-table:: ``clk_core`` insertion from the pin, every register and SRAM clock pin of both levels
    :header-rows: 1
 
-   * - clock
-     - corner
+   * - corner
      - latest sink (ps)
      - earliest sink (ps)
      - skew (ps)
-     - run
-   * - ``clk_core``
-     - slow (SS, 0.63 V, 100 C)
-     - 618.1
-     - 514.2
-     - 103.9
-     - flat timing of ``top-route-9`` with ``slice-route-9``
-   * - ``clk_core``
-     - typical (TT, 0.70 V, 25 C)
-     - to be measured
-     - to be measured
-     - to be measured
-     -
-   * - ``clk_core``
-     - fast (FF, 0.77 V, 0 C)
-     - 427.5
-     - 342.3
-     - 85.2
-     - flat timing of ``top-route-9`` with ``slice-route-9``
-   * - ``clk_ring``
-     - slow, typical, fast
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - latest sink
+   * - slow (SS, 0.63 V, 100 C)
+     - 583.0
+     - 485.4
+     - 97.7
+     - ``u_slice2/u_node_memory.g_bank[1].u_sram/u_macro/clk``
+   * - fast (FF, 0.77 V, 0 C)
+     - 419.4
+     - 332.4
+     - 87.0
+     - the same pin
 
-The latest sinks at SS are the slices' SRAM clock pins (up to 618.1 ps) and
-the earliest the top's own registers (from 514.2 ps). The four slices'
-registers arrive at 547.0 to 550.5 ps on average and the top's at 542.5 ps;
-the top's registers spread over 93.6 ps. These figures will change.
+.. list-table:: ``clk_core`` arrival by group (ps; earliest, mean and latest)
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - SS
+     - FF
+   * - top registers
+     - 2,943
+     - 485.4, 513.3, 580.6
+     - 332.4, 353.1, 401.9
+   * - top SRAMs
+     - 2
+     - 503.2, 513.9, 524.5
+     - 353.7, 357.3, 360.9
+   * - ``u_slice0`` registers
+     - 3,759
+     - 485.6, 508.7, 555.2
+     - 339.5, 354.3, 393.7
+   * - ``u_slice0`` SRAMs
+     - 14
+     - 502.6, 537.1, 576.3
+     - 348.9, 378.9, 413.6
+   * - ``u_slice1`` registers
+     - 3,759
+     - 486.6, 509.7, 556.2
+     - 340.4, 355.1, 394.5
+   * - ``u_slice1`` SRAMs
+     - 14
+     - 503.5, 538.0, 577.3
+     - 349.7, 379.7, 414.4
+   * - ``u_slice2`` registers
+     - 3,759
+     - 492.3, 515.5, 562.0
+     - 345.4, 360.2, 399.6
+   * - ``u_slice2`` SRAMs
+     - 14
+     - 509.3, 543.8, 583.1
+     - 354.8, 384.7, 419.4
+   * - ``u_slice3`` registers
+     - 3,759
+     - 491.9, 515.0, 561.5
+     - 344.9, 359.7, 399.1
+   * - ``u_slice3`` SRAMs
+     - 14
+     - 508.8, 543.4, 582.6
+     - 354.3, 384.3, 418.9
+
+The slices' SRAM clock pins arrive on average 28 ps after the slices'
+registers, which is the open item below. ``clk_ring`` reaches its
+registers, which are all at the top, in 75.1 to 133.6 ps at SS and 47.0 to
+80.0 ps at FF from its pin, with the derates and without a driving cell (the
+comparison of the top's views with flat timing, section Views).
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous. Each passes through a two-flop synchronizer in its own
-domain, so the block's outputs change only after a clock edge. The chip must
-meet the following rules.
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous. Each
+passes through a two-flop synchronizer in its own domain, so the block's
+outputs change only after a clock edge. The chip must meet the following
+rules.
 
 - Both clocks must run while either reset is asserted.
 - Each reset must be held low for at least 80 ns (8 ``clk_ring`` cycles,
@@ -145,10 +186,10 @@ directly.
 Power
 -----
 
-The block has one supply, VDD and VSS, with its pins on M9. The mesh on M8
-and M9 has a strap of each net every 6.25 um (1.9 um wide). Until the chip
-gives its bump map, the block assumes M9 bumps on a 50 um grid, 40 for each
-net, at these points.
+The block has one supply, VDD and VSS, with its pins on M8 and M9. The mesh
+has a strap of each net every 6.25 um (1.9 um wide) on M8 and M9. Until the
+chip gives its bump map, the block assumes M9 bumps on a 50 um grid, 40 for
+each net, at these points.
 
 .. list-table::
    :header-rows: 1
@@ -176,20 +217,20 @@ from the points where the top's M6 straps cross them.
      - run
    * - static drop, top
      - 1.5%
-     - 1.34% (9.4 mV), each slice counted at its own power
-     - ``top-route-9``
+     - 1.34%, each slice counted at its own power
+     - ``top-route-12``
    * - static drop, slice
      - 1.0%
-     - 0.83% (5.8 mV), fed at the top's M6 crossings
+     - 0.83%, fed at the top's M6 crossings
      - ``slice-route-9``
    * - static drop, top and slice together
      - 2.5%
      - 2.17%
-     - ``top-route-9``, ``slice-route-9``
+     - ``top-route-12`` with ``slice-route-9`` (``check_drop.py``)
    * - power of the block, four slices included
      -
-     - 135.16 mW at TT on the workload
-     - ``top-route-9``
+     - 135.18 mW at TT on the workload
+     - ``top-route-12``
    * - power of a slice
      -
      - 31.86 mW at TT on the workload
@@ -201,13 +242,17 @@ Scan
 ----
 
 The block has full scan with 20 chains. Chain *k* runs from ``scan_in[k]``
-to ``scan_out[k]``, and no chain mixes clocks. The chains are stitched by
-location after placement. Each begins at the flop nearest its ``scan_in``
-pin, ends at the flop nearest its ``scan_out`` pin, and runs by nearest
-neighbour between them. The order
-of the flops in each chain is written by the stitching step into each level's
-scan chain report. Scan flops have only an inverted output, so the pattern
-tool must trace each chain's polarity from the final netlist.
+to ``scan_out[k]``, and no chain mixes clocks. Chains 0 to 15 are the four
+chains of each slice in turn (slice *s* carries chains 4 *s* to 4 *s* + 3).
+The chains are stitched by location after placement. Each begins at the flop
+nearest its ``scan_in`` pin, ends at the flop nearest its ``scan_out`` pin,
+and runs by nearest neighbour between them. The hand-off carries the order of
+the flops in every chain (``reports/snap_slice_scan_chains.txt`` and
+``reports/snap_top_scan_chains.txt``, as the stitching step wrote them). Scan
+flops have only an inverted output, so the pattern tool must trace each
+chain's polarity from the final netlist. ``make scan-shift`` shifts a pattern
+through every chain of both final netlists and checks each length and
+polarity.
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +261,45 @@ tool must trace each chain's polarity from the final netlist.
      - clock
      - where
      - flops
+     - first flop
      - run
    * - 0, 4, 8, 12
      - ``clk_core``
      - chain 0 of slices 0 to 3
      - 939
+     - ``u_export_fifo.entry_record[0][8]``
      - ``slice-route-9``
-   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+   * - 1, 5, 9, 13
      - ``clk_core``
-     - chains 1 to 3 of slices 0 to 3
+     - chain 1 of slices 0 to 3
      - 940
+     - ``u_export_fifo.entry_record[1][8]``
+     - ``slice-route-9``
+   * - 2, 6, 10, 14
+     - ``clk_core``
+     - chain 2 of slices 0 to 3
+     - 940
+     - ``u_export_fifo.entry_record[3][2]``
+     - ``slice-route-9``
+   * - 3, 7, 11, 15
+     - ``clk_core``
+     - chain 3 of slices 0 to 3
+     - 940
+     - ``u_export_fifo.entry_record[0][2]``
      - ``slice-route-9``
    * - 16, 17, 18
      - ``clk_core``
      - top
      - 979 each
-     - ``top-route-9``
+     - ``u_trigger_sched/port_queue[1]``, ``port_queue[3]``,
+       ``buffer_free``
+     - ``top-route-12``
    * - 19
      - ``clk_ring``
      - top
      - 176
-     - ``top-route-9``
+     - ``u_ring_endpoint/ring_out_valid``
+     - ``top-route-12``
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -300,56 +363,129 @@ of date first.
    * - ``gds``
      - ``snap_slice.gds``, ``snap_top.gds`` (the top holds the slice)
    * - ``lef``
-     - ``snap_slice.lef``
+     - ``snap_top.lef``, the abstract that the chip places, and
+       ``snap_slice.lef``, the slice's abstract that the top was built with
    * - ``lib``
-     - ``snap_slice_slow.lib``, ``snap_slice_typical.lib``,
-       ``snap_slice_fast.lib``
+     - ``snap_top_slow.lib``, ``snap_top_typical.lib``, ``snap_top_fast.lib``,
+       and the slice's three views
    * - ``netlist``
      - final netlists of both levels
    * - ``spef``
      - parasitics of both levels at each corner
    * - ``sdc``
-     - both levels in ``func`` and ``shift``, with the file each mode sources
+     - both levels in ``func`` and ``shift``, as plain SDC
+   * - ``reports``
+     - the scan chain orders, and the comparison of the top's views with flat
+       timing
    * - ``macros``
      - ``permitted.txt`` and ``used.txt``
    * - ``MANIFEST``
      - size and sha256 of every file, the commit it was built from, and
        whether the checkout was modified (the changes are listed)
 
-The slice's LEF and Liberty are the views that the top was built and signed
-off with. Each Liberty view is written in an OpenROAD session of its own,
-from the slice's constraints without their driving cells, because the timing
-model would otherwise count the driving cell into every arc. The top's own
-LEF and Liberty are not part of the hand-off yet.
+Timing at chip level
+~~~~~~~~~~~~~~~~~~~~
+
+The block's timing at chip level must be signed off flat, from the final
+netlists and SPEF of both levels, with each slice's SPEF read for its
+instance (``read_spef -path u_slice0`` and so on), as ``make flat-timing``
+does. The Liberty views are for planning only, because they read the block
+more optimistically than flat timing in the ways below.
+
+- ``write_timing_model`` leaves the OCV derates of the constraints out of
+  the setup and hold arcs and the clock tree paths: the slice's views came
+  out identical with and without them. The top's sign-off, which times the
+  slices by their views, reads ``scan_in[2]`` into ``u_slice0`` at +42.1 ps
+  of setup at SS, where flat timing reads +7.7 ps (``top-route-12`` with
+  ``slice-route-9``).
+- The top's views against flat timing, both with every port budget at zero
+  and without uncertainty or driving cells (``reports/snap_top_view_against_flat.txt``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - SS: view, flat (ps)
+       - FF: view, flat (ps)
+     * - worst input setup requirement (``scan_in[2]``)
+       - 55.0, 115.1
+       - 29.7, 73.2
+     * - worst input hold requirement (``trig_valid`` at SS,
+         ``enq_hash[57]`` at FF)
+       - 343.4, 375.7
+       - 269.0, 290.6
+     * - worst clock-to-output (``scan_out[0]``)
+       - 1,022.0, 1,022.1
+       - 728.7, 728.2
+     * - earliest clock-to-output, most optimistic port (``m_axis_tvalid``)
+       - 808.5, 593.7
+       - 523.9, 382.9
+     * - reset port setup requirement (``rst_core_n``)
+       - -447.4, 29.2
+       - -314.6, 14.8
+     * - ``clk_core`` clock tree path, latest and earliest (no derate)
+       - 547.5 and 434.9, 547.5 and 434.9
+       - 396.2 and 300.7, 395.5 and 300.8
+
+  The input requirements are 40 ps (SS) and 26 ps (FF) smaller on average
+  in the view, which is the missing derate. The view has a single
+  clock-to-output arc for each output, the latest, so hold checks on the
+  block's outputs read up to 215 ps optimistic. It times the reset ports
+  against the clock tree, while the block bounds them with the clock
+  latency ignored.
+
+The top's views are written one corner a session, from the top's ``func``
+constraints without their driving cells. ``write_timing_model`` wrote the
+latest ``clk_core`` clock tree path as the arrival at a slice's clock pin,
+below the earliest; ``flow/top/abstract_top.tcl`` writes both clock tree paths
+of each clock again from the sinks' arrivals, through the slice view's own
+tree. The abstract's supply pins are the M8 and M9 straps, and it has
+obstructions on M1 to M7 only.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC of each level and mode is written by OpenSTA's
+``write_sdc`` from the final database, so it holds plain SDC commands. The
+port budgets are set against the register clock pin nearest the mean arrival
+at SS and at FF (``-reference_pin``). Each exception keeps its reason as
+``-comment``. The files are read back with the final netlist and SPEF, and
+their worst setup and hold slack at SS and FF in both modes must equal the
+sign-off's within 1 ps; the largest difference was 0.12 ps (check
+``check-handoff-sdc``, run with ``make handoff`` on ``slice-route-9`` and
+``top-route-12``).
+
+The kit's clock gate cells (``ICGx*``) carry a condition on their clock arc.
+With ``scan_en`` held at 1 in ``shift``, OpenSTA then passes no rising edge
+through a gate. The sign-off and the read-back both time copies of the
+sequential libraries without that condition. With the kit's libraries as
+installed, the registers behind clock gates are not timed in ``shift``.
 
 The SPEF are extracted in OpenROAD with the kit's extraction rules. The kit
 ships a single RC model, so the three corners carry the same parasitics.
 
-The constraints set the port budgets against the mean clock arrival with
-``at_mean_arrival``, which they source from the sign-off tool
-(``/opt/signoff/sdc.tcl``). A reader without that tool must supply the
-procedure.
-
 A failed hand-off writes no manifest, and a manifest that says ``modified``
 was built from a checkout with changes that are not committed.
 
-Open misses
------------
+Open items
+----------
 
 .. list-table::
    :header-rows: 1
 
-   * - miss
+   * - item
      - figure
      - limit
      - run
-   * - flat insertion and skew, SS
-     - 618.1 ps and 103.9 ps (427.5 ps and 85.2 ps at FF pass)
-     - 595 ps, 100 ps
-     - ``top-route-9`` with ``slice-route-9``
-   * - slice tree over registers and SRAM clock pins together
-     - about 91 ps in flat timing (registers 523.9 to 593.5 ps, SRAM clock
-       pins up to 614.6 ps in ``u_slice0``)
+   * - slice tree, clock pin to SRAM clock pins
+     - up to 352.2 ps from the slice's pin (registers up to 331.1 ps)
+     - 335 ps
+     - ``slice-route-9`` in flat timing with ``top-route-12``
+   * - slice tree, spread over registers and SRAM clock pins together
+     - about 91 ps
      - 65 ps
-     - ``slice-route-9``
+     - ``slice-route-9`` in flat timing with ``top-route-12``
 
+Neither item breaks a limit of the block as the chip sees it: flat insertion
+(583.0 ps) and flat skew (97.7 ps) pass at SS. Two margins are thin. Flat
+skew passes by 2.3 ps, and flat hold at FF by 8.4 ps.

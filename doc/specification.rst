@@ -410,8 +410,15 @@ only inside the figures that end on the stream.
 The figures were measured in the bench run of ``bench-latency-1`` on the RTL
 (runs ``test=races``, ``test=backpressure``, ``test=ring`` and
 ``test=resets``). Each run compares its figures with the required ones and
-fails on any difference, or for a reset length on a shorter reset. The walk figures are measured on every slice and
-printed for slice 0.
+fails on any difference, or for a reset length on a shorter reset. The walk
+figures are measured on every slice and printed for slice 0.
+
+The same tests run on the final netlists in the gate-level simulation of the
+sign-off (check ``gatesim``), each from four starting states of the flops and
+SRAM words. In the run ``slice-route-9`` the final slice netlist stands in
+every slice of the top's testbench, and in the run ``top-route-12`` the final
+top netlist holds the slices as RTL. Every test passed in both runs, so the
+final netlists have exactly the latencies of the table.
 
 .. list-table::
    :header-rows: 1
