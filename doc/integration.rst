@@ -459,7 +459,9 @@ The kit's clock gate cells (``ICGx*``) carry a condition on their clock arc.
 With ``scan_en`` held at 1 in ``shift``, OpenSTA then passes no rising edge
 through a gate. The sign-off and the read-back both time copies of the
 sequential libraries without that condition. With the kit's libraries as
-installed, the registers behind clock gates are not timed in ``shift``.
+installed, the registers behind clock gates are not timed in ``shift``,
+unless the constant is moved from ``scan_en`` to the scan flops' own SE pins,
+as the project's flat timing does.
 
 The SPEF are extracted in OpenROAD with the kit's extraction rules. The kit
 ships a single RC model, so the three corners carry the same parasitics.

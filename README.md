@@ -30,7 +30,7 @@ another run.
 | flat timing, both levels from netlists and SPEF | setup and hold met, insertion 595 ps, skew 100 ps | setup +7.7 ps (SS), hold +35.5 ps (SS) and +8.4 ps (FF); insertion 583.0 ps and skew 97.7 ps at SS, 419.4 ps and 87.0 ps at FF | `top-route-12` with `slice-route-9`, `make flat-timing` (`9715877`) |
 | top tree, port to slice pins | at most 240 ps, pins within 10 ps | 224.2 to 230.9 ps at SS | `top-route-12` (`9715877`) |
 | slice tree | at most 335 ps from the pin, 65 ps over registers and SRAM clock pins | registers up to 331.1 ps, SRAM clock pins up to 352.2 ps, spread about 91 ps (open) | `slice-route-9` in flat timing (`9715877`) |
-| clock gate to its registers | at most 76 ps | slice 44.8 ps, top 45.1 ps (tree step) | `slice-route-9`, `top-route-9` |
+| clock gate to its registers | at most 76 ps | slice 44.8 ps, top 45.1 ps (tree step, SS) | `slice-route-9`, `top-route-12`, flow log (`9715877`) |
 | static IR drop | 2.5% (top 1.5, slice 1.0) | top 1.34%, slice 0.83%, together 2.17% (estimates) | `top-route-12`, `slice-route-9`, `signoff` and `check_drop.py` (`9715877`) |
 | power | none given | block 135.18 mW, slice 31.86 mW at TT on the workload (estimates) | `top-route-12`, `slice-route-9`, `signoff` (`9715877`) |
 | cells | about 114,000 for the block | 110,148 logic cells over all levels (`all_levels_cells`); 155,079 placed | `top-route-12`, `signoff` (`9715877`) |
