@@ -12,7 +12,7 @@ TOP_VIEW_INPUTS = $(TOP)/6_final.odb $(SLICE_VIEWS)/snap_slice.lef $(SRAM_VIEWS)
 
 .PHONY: views-top compare-top-model
 
-$(eval $(call stamp_rule,top_views,flow/top/abstract_top.tcl $(TOP_VIEW_SDC) flow/constraints/snap_top.sdc flow/load.tcl flow/top/settings.tcl))
+$(eval $(call stamp_rule,top_views,flow/top/abstract_top.tcl flow/top/check_abstract.tcl $(TOP_VIEW_SDC) flow/constraints/snap_top.sdc flow/load.tcl flow/top/settings.tcl))
 
 # the slow session writes the abstract as well
 $(TOP_VIEWS)/snap_top.lef $(TOP_VIEWS)/snap_top_slow.lib &: $(TOP_VIEW_INPUTS)
@@ -32,7 +32,8 @@ compare-top-model: views-top $(SLICE)/6_final.odb
 	TOP_MODEL_REPORT=$(TOP_VIEWS)/compare/report.txt TOP_MODEL_VIEWS=$(TOP_VIEWS) TOP_MODEL_TOP=$(TOP) TOP_MODEL_SLICE=$(SLICE) \
 	  nice sta -no_init -no_splash -exit scripts/compare_top_model.tcl
 
-# a fast view copied from the slow one must be refused
+# a fast view copied from the slow one, and abstracts without a supply
+# layer, without a pin or with an obstruction on M8, must be refused
 .PHONY: test-top-views
 test-top-views: views-top
 	rm -rf build/tests/top_views && mkdir -p build/tests/top_views
@@ -43,3 +44,5 @@ test-top-views: views-top
 	  cat build/tests/top_views/check.log; echo "test-top-views: a fast view with the slow delays passed"; exit 1; fi
 	tail -1 build/tests/top_views/check.log
 	echo "test-top-views: a fast view with the slow delays was refused"
+	SNAP_ROOT=$(CURDIR) SNAP_ODB=$(TOP)/6_final.odb SNAP_LEF=$(TOP_VIEWS)/snap_top.lef SNAP_WORK=build/tests/top_views \
+	  openroad -no_init -no_splash -threads 1 -exit tests/checks/abstract_bad.tcl

@@ -121,12 +121,10 @@ when it cannot run, and each was seen to fail on a bad input.
 | `check-drop` | `scripts/check_drop.py` | the drop of top and slice together from the two sign-off reports (2.5%) |
 | `power-sources` | `scripts/power_sources.tcl` | the committed feed points (`signoff/*_power.toml`) against the top's grid |
 | `check-handoff-sdc` | `scripts/check_handoff_sdc.tcl` | the hand-off SDCs read back with the final netlist and SPEF: worst setup and hold within 1 ps of the sign-off at SS and FF in both modes |
-| `views-top` | `scripts/check_top_views.tcl` | the top's fast view is faster than its slow view at every output |
+| `views-top` | `scripts/check_top_views.tcl`, `flow/top/check_abstract.tcl` | the top's fast view is faster than its slow view at every output; the abstract has the die's size, every signal pin, the supplies on M8 and M9 and obstructions on M1 to M7 only |
 
 `make test-checks` (in CI), `make test-sims`, `make test-flat-timing`,
-`make test-handoff-sdc` and `make test-top-views` run the bad inputs. The
-abstract check inside `flow/top/abstract_top.tcl` (pins, supply layers,
-obstructions) has not been run on a bad input.
+`make test-handoff-sdc` and `make test-top-views` run the bad inputs.
 
 Each stage depends on a content stamp under `build/stamps` (written by
 `scripts/stamp.sh`), so a stage is redone when the content of its scripts,
