@@ -67,6 +67,9 @@ clean-checkout build of the release commit.
   recorded in `runs/route_5.rst` and `runs/route_6.rst`.
 - Thin margins: flat skew is 97.7 ps against 100 ps, and flat hold at FF is
   +8.4 ps.
+- For the next layout job: the slice's scan inputs carry five hold buffers
+  each, built for a minimum delay of 0 at the slice pin, and they cost 136 ps
+  on the block's worst flat setup path (`runs/release_1_1.rst`).
 - The Liberty views read the block optimistically. The slice's views carry no
   OCV derate, so the top's sign-off reads `scan_in[2]` into `u_slice0` at
   +42.1 ps of setup where flat timing reads +7.7 ps. Chip-level timing must be
