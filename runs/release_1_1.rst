@@ -226,7 +226,30 @@ the run:
 Clean checkout
 --------------
 
-A clean checkout of ``v1.1`` is being built with ``make -k signoff`` and ``make handoff`` over an empty build folder; its figures are not in this record yet.
+A fresh clone of ``v1.1`` (commit ``d23236c``) with an empty build folder ran
+``make -k signoff`` in 2 h 11 min (7,882 s, exit 0) and then ``make handoff``
+in 10 min (603 s, exit 0). As in the earlier clean build, the slice's ECO
+needed its second attempt (two violations after the first; the nets were
+ripped up and routed again).
+
+- ``signoff run`` at ``snap_slice``: **SIGNOFF PASS**, 28 checks (``lock`` has
+  nothing to compare in a clone outside the project's folder). Setup +20.4 ps,
+  hold +11.6 ps, skew 65.7 ps, 31.86 mW, drop 0.83%, 32,917 placed cells.
+- ``signoff run`` at ``snap_top``: **SIGNOFF PASS**, 29 checks. Setup +42.1 ps,
+  hold +15.3 ps, skew 90.0 ps, 135.18 mW, drop 1.34%, 23,411 placed cells,
+  110,148 cells over all levels.
+- Own checks: flat timing **PASS** (setup +7.7 ps at SS, hold +35.5 ps at SS
+  and +8.4 ps at FF in ``shift``, +10.4 ps in ``func``; insertion 583.0 ps and
+  skew 97.7 ps at SS, 419.4 ps and 87.0 ps at FF), floorplan at both levels
+  (53.0%, channels 10.8 um), SLVT 14.7% and 27.6%, scan shift through 4 and
+  20 chains, four-state reset at both levels, every broken-netlist case
+  caught, ``check_drop`` 2.17%.
+- ``make handoff``: 27 files, manifest at commit ``d23236c`` with the tree
+  ``clean``. The SDC read-back gave the table above to the hundredth of a ps,
+  the view checks passed, and the top's SDC, slow view and abstract are the
+  same byte for byte as those of the kept build folder.
+
+Every figure equals the README's.
 
 Seen and left alone
 -------------------

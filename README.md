@@ -17,7 +17,8 @@ banks at the west end. The routed top is in `runs/snap_top_route.png`.
 
 The released design is `slice-route-9` with `top-route-12`, tagged `v1.1`.
 Both layouts were built by the flow from a clean checkout of commit
-`9715877`; the figures below come from that build unless a row names
+`9715877`, and again from a clean checkout of `v1.1` (`d23236c`) with the
+same figures; the figures below come from those builds unless a row names
 another run.
 
 | target | limit | measured | run (commit) |
