@@ -253,7 +253,9 @@ Slice ports
    * - ``stat_dequeue``
      - dequeue applied to the table
    * - ``stat_protocol_error``
-     - protocol error (dropped event, wrong pointer, empty queue)
+     - protocol error (dropped event, wrong pointer, empty queue), at most
+       once a cycle. Up to 31 errors wait, and an error that finds 31
+       waiting is not counted.
    * - ``stat_walk_done``
      - end record written into the export FIFO
    * - ``stat_visited``
@@ -286,7 +288,8 @@ edge that ends cycle *t*.
 - An event whose queue number is ``QUEUES`` or more is dropped.
 - A dropped event counts as a protocol error. It pulses
   ``stat_protocol_error`` and, when its queue number is valid, makes that
-  queue suspect.
+  queue suspect. A dropped event marks its queue after the other port's
+  taken event of that cycle is applied.
 - An event taken in cycle *t* is applied to the queue-state table in cycle
   *t* + 1.
 
@@ -394,6 +397,7 @@ Error injection inverts the codeword bits named by ``cfg_inject_first`` and
 = 0) or node write (1) of that slice, then pulses ``stat_inject_done``. An
 enqueue to an empty queue makes no link write, so a link pattern waits for the
 next enqueue to a non-empty queue. A bit index beyond the codeword is ignored.
+A bit named by both fields is inverted once.
 
 Memory slots
 ------------
@@ -416,11 +420,11 @@ or drain is running and the previous walk's end record is in the export FIFO.
 
 Capture
    A trigger taken in cycle *s* is captured in cycle *s* + 1, or *s* + 2 when a
-   dequeue is applied in cycle *s* + 1. The capture reads ``head``, ``tail``
-   (kept as ``tail_snap``), ``count`` and ``suspect`` of the queue and includes
-   an enqueue applied in the capture cycle. So an enqueue taken at the slice in
-   cycle *t* is in every walk captured in cycle *t* + 1 or later, and in no
-   walk captured earlier.
+   dequeue of any queue of the slice is applied in cycle *s* + 1. The capture
+   reads ``head``, ``tail`` (kept as ``tail_snap``), ``count`` and ``suspect``
+   of the queue and includes an enqueue applied in the capture cycle. So an
+   enqueue taken at the slice in cycle *t* is in every walk captured in cycle
+   *t* + 1 or later, and in no walk captured earlier.
 
 Empty or suspect queue
    A captured count of 0 ends the walk with no read and a clean end record.
@@ -444,7 +448,7 @@ Visit and skip
 
 Bypass of pending writes
    A read of an address whose enqueue write is pending returns the pending
-   data.
+   data. The pending data carries any injected pattern.
 
 Single-bit error in a link word
    The hop issued with the raw pointer is cancelled, and the hop is issued
@@ -545,14 +549,16 @@ Trigger scheduler
 ``trig_ready`` is the inverse of a registered input buffer's full flag. A
 trigger taken on the port in cycle *a* is in the buffer in cycle *a* + 1.
 Each cycle the scheduler moves one trigger, from the input buffer or from the
-ring's trigger register in turn when both wait, into the pending queue of its
-slice (four entries). A trigger whose slice and queue match an entry already
-in that pending queue is merged: it is dropped and counted in
-``TRIG_MERGED``. A trigger that finds its pending queue full stays where it
-is, so ``trig_ready`` stays low. A pending queue presents its oldest entry to
-its slice. With the slice ready and its pending queue empty, a trigger taken
-on the port in cycle *a* is taken by the slice in cycle *a* + 2. Triggers of
-one slice are walked in the order they entered its pending queue.
+ring's trigger register, into the pending queue of its slice (four entries).
+When both can move, the one that did not move last goes first. A trigger
+whose slice and queue match an entry already in that pending queue is
+merged: it is dropped and counted in ``TRIG_MERGED``, even when that pending
+queue is full. Any other trigger that finds its pending queue full stays
+where it is, so ``trig_ready`` stays low. A pending queue presents its
+oldest entry to its slice. With the slice ready and its pending queue empty,
+a trigger taken on the port in cycle *a* is taken by the slice in cycle
+*a* + 2. Triggers of one slice are walked in the order they entered its
+pending queue.
 
 Export merger and record buffer
 -------------------------------
@@ -602,9 +608,11 @@ Each ``clk_ring`` cycle the endpoint registers one flit out.
 - A request with a hop count of 0 is for this endpoint. It is taken when the
   endpoint holds no request, and answered at once with a busy response
   otherwise. During core reset it is answered with a core-reset response.
-- The endpoint answers its held request in the first free slot after the
-  access ends: a cycle with no input flit, or one whose input flit this
-  endpoint consumes and answers no other way.
+- The endpoint holds a request until its access ends, and answers it in the
+  first free slot after that: a cycle with no input flit, or one whose input
+  flit this endpoint consumes and answers no other way. A request for this
+  endpoint in the slot where the answer is due is then taken, and the answer
+  leaves in that slot.
 
 A response keeps the request's write bit and address, has hop count 0, and
 has data equal to the register's value for a read and to the written data for
@@ -660,9 +668,10 @@ Addresses are word addresses. Counters wrap and are cleared by core reset.
      - RO
      - slice s, counter k: 0 enqueues, 1 dequeues, 2 protocol errors, 3 walks, 4 visited, 5 skipped, 6 overflow records, 7 flow records, 8 corrected, 9 uncorrectable
 
-Any other address answers with code 3. A write to a read-only register is
-ignored and answered without error. A write to ``TRIGGER`` while the previous
-ring trigger still waits answers with code 4 and queues nothing.
+Bits not listed read 0, and counters are 32 bits wide. Any other address
+answers with code 3. A write to a read-only register is ignored and answered
+without error. A write to ``TRIGGER`` while the previous ring trigger still
+waits answers with code 4, queues nothing and leaves the last written value.
 
 Resets
 ------
@@ -687,9 +696,10 @@ Minimum length
 Core reset alone
    Walks, pending triggers, the export FIFOs, the record buffer and the
    statistics are cleared, every queue becomes suspect, ``trig_ready`` and
-   ``m_axis_tvalid`` are low and events are ignored. A transfer that
-   completes before the reset takes effect is discarded with the rest. The
-   ring keeps running: a request for this endpoint gets code 2.
+   ``m_axis_tvalid`` are low and events are ignored. ``INJECT``, an armed
+   pattern included, ``ERRORS`` and ``TRIGGER`` are cleared too. A transfer
+   that completes before the reset takes effect is discarded with the rest.
+   The ring keeps running: a request for this endpoint gets code 2.
 
 Ring reset alone
    The ring registers and the ring side of the handshake are cleared,

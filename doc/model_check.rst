@@ -223,8 +223,9 @@ The walker model leaves out the following.
 
 - A second queue. With two queues the check had explored 3.06 million states
   after 300 s with about 1.1 million still queued. Pointer reuse, pending
-  writes and dequeues come from the walked queue alone, and a dequeue of
-  another queue never delays a capture.
+  writes and dequeues come from the walked queue alone, so in this model a
+  dequeue of another queue never delays a capture. In the design it does
+  (Interface, section Walk).
 - Walks of suspect queues, core reset and ``cfg_clear_suspect`` during a
   walk, and the incomplete flag of a mirror that is wrong (the event model
   covers the table).

@@ -472,8 +472,9 @@ final netlists have exactly the latencies of the table.
    * - ``latency_drain``
      - read of the last node (walk end)
      - first flow record on the stream
-     - 13
-     - 13
+     - 13 when the last node leaves as an overflow record, 14 when it updates
+       its bucket
+     - 13 (overflow record), 14 not measured
    * - ``latency_drain_record``
      - flow record on the stream
      - next flow record of the same group of 16 buckets
@@ -537,9 +538,11 @@ ring cycle and the count does not depend on the phase of the two clocks. No
 answer from the register block leaves sooner, and every run checks this on
 each answer.
 
-After the last node's scratch update the drain takes one valid bucket a cycle
-while its credits allow, so with the stream free the flow records of one
-group of 16 buckets leave in consecutive cycles.
+The drain starts after the last node's scratch update, which is a cycle
+later when the last node updates its bucket than when it leaves as an
+overflow record. It then takes one valid bucket a cycle while its credits
+allow, so with the stream free the flow records of one group of 16 buckets
+leave in consecutive cycles.
 
 The reset lengths are the shortest that the testbench applies, after which
 every check of ``test=resets`` passed. A reset shorter than the minimum is
