@@ -18,6 +18,28 @@ check-rtl:
 	signoff run $(SLICE_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_snap_slice
 	signoff run $(TOP_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_snap_top
 
+# the record-bit entries of both configurations follow QUEUES
+.PHONY: record-waivers test-record-waivers
+record-waivers:
+	mkdir -p build/records
+	scripts/record_waivers.py rtl/snap_pkg.sv build/records
+	diff build/records/snap_slice_records.toml signoff/snap_slice_records.toml
+	diff build/records/snap_top_records.toml signoff/snap_top_records.toml
+
+check-rtl: record-waivers
+
+test-checks: test-record-waivers
+test-record-waivers:
+	mkdir -p build/tests/records
+	sed 's/QUEUES = 64;/QUEUES = 96;/' rtl/snap_pkg.sv > build/tests/records/snap_pkg.sv
+	grep -q 'QUEUES = 96;' build/tests/records/snap_pkg.sv
+	scripts/record_waivers.py build/tests/records/snap_pkg.sv build/tests/records
+	grep -q 'names = \["exp_data\[61\]"\]' build/tests/records/snap_slice_records.toml
+	if diff -q build/tests/records/snap_top_records.toml signoff/snap_top_records.toml; then \
+	  echo "test-checks: the record-bit entries at 96 queues equal those at 64"; exit 1; fi
+	if scripts/record_waivers.py build/tests/records/missing_pkg.sv build/tests/records 2>/dev/null; then \
+	  echo "test-checks: record_waivers.py ran without a package"; exit 1; fi
+
 # outside CI, about five minutes
 model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }

@@ -1,4 +1,6 @@
-module snap_export_fifo (
+module snap_export_fifo
+  import snap_pkg::*;
+(
   input  logic        clk_core,
   input  logic        reset,
   input  logic        push,
@@ -12,6 +14,9 @@ module snap_export_fifo (
 );
 
   localparam int DEPTH = 8;
+  // a record's local queue is bits 61:54 (QW bits, zero-extended), so the
+  // bits from 54 + QW up to 61 are zero in every record
+  localparam int FREE_LOW = 54 + QW;
 
   logic [63:0]      entry_record [DEPTH];
   logic [DEPTH-1:0] entry_last;
@@ -20,9 +25,14 @@ module snap_export_fifo (
   logic             pop;
 
   assign exp_valid = count != '0;
-  // record bits 61:60 are always zero (queue numbers have six bits), so they
-  // are not stored and read no unreset flops
-  assign exp_data = {entry_record[read_index][63:62], 2'b00, entry_record[read_index][59:0]};
+  // the record bits above the local queue are driven as constants, so that
+  // they are not stored and read no unreset flops
+  if (FREE_LOW <= 61) begin : g_free_bits
+    assign exp_data = {entry_record[read_index][63:62], (62 - FREE_LOW)'(0),
+                       entry_record[read_index][FREE_LOW-1:0]};
+  end else begin : g_no_free_bits
+    assign exp_data = entry_record[read_index];
+  end
   assign exp_last = entry_last[read_index];
   assign pop = exp_valid & exp_ready;
 

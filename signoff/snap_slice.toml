@@ -1,5 +1,6 @@
 # feed points from scripts/power_sources.tcl: the top's M6 crossings
-include = ["signoff/snap_slice.limits.toml", "signoff/snap_slice_power.toml"]
+# record-bit entries from scripts/record_waivers.py
+include = ["signoff/snap_slice.limits.toml", "signoff/snap_slice_power.toml", "signoff/snap_slice_records.toml"]
 design = "designs/snap_slice.json"
 
 [files]
@@ -73,9 +74,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the scan ports stand in the RTL with outputs tied low"
-
-# record bits 61:60 of a slice
-[[allow]]
-what = "constant_output"
-names = ["exp_data[60]", "exp_data[61]"]
-reason = "a record's local queue field is bits 61:54 (interface description, section Records) and a slice has 64 queues, so bits 61:60 are 0 in every record; the export FIFO drives them as constants"

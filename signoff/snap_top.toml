@@ -1,5 +1,6 @@
 # feed points from scripts/power_sources.tcl: bumps on a 50 um grid on M9
-include = ["signoff/snap_top.limits.toml", "signoff/snap_top_power.toml"]
+# record-bit entries from scripts/record_waivers.py
+include = ["signoff/snap_top.limits.toml", "signoff/snap_top_power.toml", "signoff/snap_top_records.toml"]
 design = "designs/snap_top.json"
 
 [files]
@@ -64,12 +65,6 @@ reason = "each domain's synchronized reset state enters the other domain through
 scheme = "qualified"
 from = ["u_reg_block.response_error", "u_reg_block.response_data"]
 reason = "the response is held from before the acknowledge toggle until the next request, and the ring side captures it through its answer clock gate only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.exp_data[60]", "u_slice*.exp_data[61]"]
-to = ["u_export_merger.record_data[60]", "u_export_merger.record_data[61]"]
-reason = "a slice drives record bits 61:60 as constant 0, since its local queue numbers have six bits (interface description, section Records), so the hardened slice's view gives those two outputs no clock; the other bits are timed on clk_core"
 
 [[crossing]]
 scheme = "qualified"
