@@ -621,7 +621,12 @@ a write. An error response has the error bit set and its data give the code:
 full. A request crosses to ``clk_core`` by a toggle handshake through
 two-flop synchronizers, with the request held steady, and the response comes
 back the same way. A request in flight when the core reset asserts is
-answered with code 2, never with a success.
+answered with code 2, never with a success. An answer that waits for a free
+slot is checked again in each cycle and becomes code 2 once the endpoint sees
+the core in reset, even if the core has left reset before the answer leaves.
+Only an answer that leaves within three ``clk_ring`` cycles after the core
+reset takes effect can still be a success, because the endpoint learns of the
+reset through a two-flop synchronizer.
 
 Registers
 ---------

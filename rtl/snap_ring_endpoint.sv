@@ -93,6 +93,8 @@ module snap_ring_endpoint (
       out_flit_next = {1'b1, in_flit[WRITE], 1'b1, 5'd0, in_flit[39:32], CODE_CORE_RESET};
     end else if (for_endpoint && holding) begin
       out_flit_next = {1'b1, in_flit[WRITE], 1'b1, 5'd0, in_flit[39:32], CODE_BUSY};
+    end else if (answer_ready && !core_running) begin
+      out_flit_next = {1'b1, request_write, 1'b1, 5'd0, request_address, CODE_CORE_RESET};
     end else if (answer_ready) begin
       out_flit_next = {1'b1, request_write, answer_error, 5'd0, request_address, answer_data};
     end else begin
@@ -156,10 +158,11 @@ module snap_ring_endpoint (
     request_data <= in_flit[31:0];
   end
 
-  // answer
+  // answer: a waiting answer that finds the core in reset becomes code 2 and
+  // stays so until it leaves
   snap_clock_gate u_answer_gate (
     .clk        (clk),
-    .enable     (accept || abort || !rst_n),
+    .enable     (accept || abort || (answer_ready && !core_running) || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (answer_clk)
   );
