@@ -12,6 +12,7 @@ all: place-slice
 -include flow/top.mk
 -include flow/top_views.mk
 -include flow/handoff.mk
+-include flow/bench.mk
 
 # lock, design, bench, coverage and mutants at both levels
 check-rtl:
@@ -56,7 +57,7 @@ early-top: $(TOP)/1_2_yosys.checked
 	signoff run $(TOP_CONFIG) -j $(JOBS) --early $(TOP)/1_2_yosys.v --out build/signoff/early_snap_top
 
 # what every landing runs
-ci: check-rtl test-macro-check $(SLICE)/5_place.odb check-floorplan-slice test-checks early-slice early-top
+ci: check-rtl bench-queues96 test-macro-check $(SLICE)/5_place.odb check-floorplan-slice test-checks early-slice early-top
 
 # setup slack of the placed levels in each sign-off mode
 timing-modes:

@@ -624,9 +624,10 @@ back the same way. A request in flight when the core reset asserts is
 answered with code 2, never with a success. An answer that waits for a free
 slot is checked again in each cycle and becomes code 2 once the endpoint sees
 the core in reset, even if the core has left reset before the answer leaves.
-Only an answer that leaves within three ``clk_ring`` cycles after the core
-reset takes effect can still be a success, because the endpoint learns of the
-reset through a two-flop synchronizer.
+An answer can still be a success only when it is on ``ring_out`` in the
+ring cycle in which the core reset takes effect or in one of the next two,
+because the endpoint learns of the reset through a two-flop synchronizer. A
+reset that falls in that synchronizer's setup window can add one cycle.
 
 Registers
 ---------

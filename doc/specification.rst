@@ -586,7 +586,11 @@ answer and, at quiet points, every register.
        latencies
    * - ``test=resets``
      - each reset alone and both together, in traffic and around ring
-       accesses, and the reset latencies
+       accesses (a write answered after a core reset, with and without
+       passing flits), and the reset latencies
+   * - ``test=wide_queues``
+     - at 96 queues a slice (``make bench-queues96``), walks of queues 64 and
+       above and the local queue field of their records
 
 A mutant that survives the runs is answered with a test when it changes what
 a port shows, and the rule it breaks is given in this chapter if the chapter

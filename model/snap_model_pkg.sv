@@ -8,6 +8,11 @@ package snap_model_pkg;
   localparam int COUNTERS = 10;
   localparam int FAR = 32'h3fff_ffff;
 
+  // Arrays of queues indexed by a queue number span every QW-bit number, not
+  // QUEUES: Verilator applies push_back and pop_front on an element of a
+  // dimension that is not a power of two to a copy.
+  localparam int QUEUE_NUMBERS = 1 << QW;
+
   // register map
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONFIG = 8'h01;
@@ -325,8 +330,8 @@ package snap_model_pkg;
     int zero_cycle;
 
     row_t live[QUEUES];
-    row_t rows[QUEUES][$];
-    dequeue_t dequeues[QUEUES][$];
+    row_t rows[QUEUE_NUMBERS][$];
+    dequeue_t dequeues[QUEUE_NUMBERS][$];
     write_t links[POINTERS][$];
     write_t nodes[POINTERS][$];
 

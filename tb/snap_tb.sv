@@ -51,6 +51,12 @@ interface snap_tb_if;
     ring_sync2 <= ring_sync1;
   end
 
+  // core synchronizer output at each clk_ring edge
+  logic core_sync2_ring;
+
+  always @(posedge clk_ring)
+    core_sync2_ring <= core_sync2;
+
   // rising edges that sampled each reset port low during its last reset, and high since its release
   int core_edges_low;
   int core_edges_high;
@@ -260,7 +266,7 @@ module snap_tb;
 
     // traffic-manager view of the lists
 
-    int tm_list[SLICES][QUEUES][$];
+    int tm_list[SLICES][QUEUE_NUMBERS][$];
     int free_list[SLICES][$];
     int enqueue_serial[SLICES][QUEUES];
     int dequeue_serial[SLICES][QUEUES];
@@ -836,16 +842,32 @@ module snap_tb;
     task set_core_reset(logic value);
       @(posedge bus.clk_core);
       #(period_ns / 4.0);
+      apply_core_reset(value);
+    endtask
+
+    // The port changes 5 ps after the first edge of either clock from `at` on. The drive process passes it to
+    // the design 10 ps after that edge, so the bench's synchronizer copies take it at the same clk_core edge.
+    task set_core_reset_at(logic value, realtime at);
+      if (at > $realtime)
+        #(at - $realtime);
+      @(bus.clk_core or bus.clk_ring);
+      #0.005;
+      apply_core_reset(value);
+    endtask
+
+    // the first clk_core edge to sample the change ends this cycle while the clock is low, else the next one
+    function void apply_core_reset(logic value);
       if (value && bus.rst_core_n === 1'b0)
         core_reset_lengths.push_back(bus.core_edges_low);
       bus.rst_core_n = value;
       if (!value) begin
-        core_reset_cycle = cycle + 1;
+        core_reset_cycle = cycle + (bus.clk_core === 1'b1 ? 1 : 0);
         core_reset_ring_cycle = ring_cycle;
+        core_acts_ring_cycle = -1;
       end else begin
-        core_release_request_cycle = cycle + 1;
+        core_release_request_cycle = cycle + (bus.clk_core === 1'b1 ? 1 : 0);
       end
-    endtask
+    endfunction
 
     logic ring_reset_request;
     bit ring_reset_requested;
@@ -946,6 +968,8 @@ module snap_tb;
     int ring_release_early_id;
     int ring_release_edges;
     int core_reset_ring_cycle;
+    // ring cycle holding the clk_core edge at which the core reset acted, -1 until known
+    int core_acts_ring_cycle;
     int ring_forwarded;
     int ring_busy_answers;
     bit ring_random_traffic;
@@ -1109,6 +1133,8 @@ module snap_tb;
         @(negedge bus.clk_ring);
         ring_cycle++;
         ring_running = bus.ring_sync2;
+        if (core_acts_ring_cycle < 0 && bus.core_sync2_ring === 1'b0)
+          core_acts_ring_cycle = ring_cycle - 1;
         if (!ring_judged && bus.ring_sync1 === 1'b0 && bus.ring_sync2 === 1'b0)
           ring_judged = 1'b1;
         // the output was registered at an edge that the reset had not reached yet
@@ -1891,10 +1917,10 @@ module snap_tb;
       int marker_queue_number;
       int empty_queue;
       walk_log_entry walk;
-      enqueue_queue = 30;
-      dequeue_queue = 31;
-      marker_queue_number = 32;
-      empty_queue = 33;
+      enqueue_queue = 16;
+      dequeue_queue = 17;
+      marker_queue_number = 18;
+      empty_queue = 19;
       for (int s = 0; s < SLICES; s++) begin
         int last_in;
         int last_out;
@@ -2815,16 +2841,135 @@ module snap_tb;
       while (cycle < core_reset_cycle + reset_core_cycles() - 1 && !ring_answer.exists(id) && !ring_lost.exists(id))
         tick();
       ring_wait(id, answer, lost, answer_ring);
-      if (lost)
+      while (core_acts_ring_cycle < 0 && cycle < core_reset_cycle + reset_core_cycles() - 1)
+        tick();
+      // The reset acts at the clk_core edge that ends cycle core_reset_cycle + 1, which lies in ring cycle
+      // core_acts_ring_cycle. A success may leave in that ring cycle and the two after it, and no later.
+      if (core_acts_ring_cycle < 0)
+        fail($sformatf("bench: the ring side never saw the core reset asserted in cycle %0d", core_reset_cycle));
+      else if (lost)
         fail($sformatf("read with the core reset %0d cycles after it was lost", delay));
-      else if (!answer.error && (answer.data !== earlier || answer_ring > core_reset_ring_cycle + 5))
-        fail($sformatf("read with the core reset %0d cycles after it answered %s in ring cycle %0d, reset in %0d",
-                       delay, describe_flit(answer), answer_ring, core_reset_ring_cycle));
+      else if (!answer.error && (answer.data !== earlier || answer_ring > core_acts_ring_cycle + 2))
+        fail($sformatf("read with the core reset %0d cycles after it answered %s in ring cycle %0d, reset acting in %0d",
+                       delay, describe_flit(answer), answer_ring, core_acts_ring_cycle));
       else if (answer.error && answer.data != CODE_RESET)
         fail($sformatf("read with the core reset %0d cycles after it answered %s", delay, describe_flit(answer)));
       while (cycle < core_reset_cycle + reset_core_cycles() - 1)
         tick();
       set_core_reset(1'b1);
+    endtask
+
+    // a write to INJECT in ring cycle r, then `passing` flits of other endpoints, and the core reset low for 81 ns
+    // from `fall_ns` after the edge that ends r: code 2, in r + passing + 3 when flits pass, and INJECT cleared
+    task reset_behind_write(real fall_ns, int passing, int acts_offset = -1);
+      int id;
+      int sent;
+      realtime ring_edge;
+      flit_t answer;
+      bit lost;
+      int answer_ring;
+      string where;
+      where = $sformatf("the core reset %.1f ns after a write to INJECT", fall_ns);
+
+      // armed, slice 1, node word, first index 3
+      id = ring_send(1'b1, ADDR_INJECT, 32'h9100_0043);
+      ring_send_foreign(passing);
+      while (pending_index(id) < 0 && !ring_lost.exists(id))
+        tick();
+      if (pending_index(id) < 0 || ring_pending[pending_index(id)].ring_sent != ring_cycle) begin
+        fail($sformatf("bench: the write for %s was not on ring_in as planned", where));
+        return;
+      end
+      sent = ring_cycle;
+      @(posedge bus.clk_ring);
+      ring_edge = $realtime;
+      set_core_reset_at(1'b0, ring_edge + fall_ns);
+      set_core_reset_at(1'b1, ring_edge + fall_ns + 81.0);
+      ring_wait(id, answer, lost, answer_ring);
+      note($sformatf("%s in ring cycle r: acted in r + %0d, answered %s in r + %0d", where,
+                     core_acts_ring_cycle - sent, lost ? "nothing" : describe_flit(answer), answer_ring - sent));
+
+      if (acts_offset >= 0 && core_acts_ring_cycle != sent + acts_offset)
+        fail($sformatf("bench: %s acted in ring cycle r + %0d, planned r + %0d", where, core_acts_ring_cycle - sent,
+                       acts_offset));
+      if (lost || !answer.error || answer.data != CODE_RESET)
+        fail($sformatf("%s was answered %s in ring cycle r + %0d, expected code 2", where,
+                       lost ? "nothing" : describe_flit(answer), answer_ring - sent));
+      else if (passing > 0 && answer_ring != sent + passing + 3)
+        fail($sformatf("%s was answered in ring cycle r + %0d, not in the first free slot r + %0d", where,
+                       answer_ring - sent, passing + 3));
+      wait_core_running();
+      clear_all_suspect();
+      reg_check(ADDR_INJECT, 32'h0, {"after ", where});
+    endtask
+
+    // records of the highest queues, whose numbers use the top bit of QW, from both trigger sources
+
+    task test_wide_queues();
+      int queues[$];
+      int slices[$];
+      int first_walk;
+      int high_walks;
+      int kinds[4];
+      int low;
+      low = 1 << (QW - 1);
+      first_walk = walk_log.size();
+
+      // Three rounds of the queue's flows, so each walk sends overflow, flow and end records. A ring trigger's
+      // walk enters the scheduler model only with the write's answer, and this many nodes make it outlast that.
+      for (int s = 0; s < SLICES; s++) begin
+        slices.push_back(s);
+        queues.push_back(QUEUES - 1 - s);
+      end
+      slices.push_back(3);
+      queues.push_back(low + (QUEUES - low) / 4);
+      slices.push_back(0);
+      queues.push_back(low + (QUEUES - low) / 2);
+      foreach (queues[i])
+        add_fill(slices[i], queues[i], 3 * FLOWS_PER_QUEUE, 0);
+      run_fill();
+
+      for (int s = 0; s < SLICES; s++)
+        push_trigger(slices[s], queues[s]);
+      wait_idle();
+      for (int i = SLICES; i < queues.size(); i++) begin
+        reg_write(ADDR_TRIGGER, 32'({2'(slices[i]), QW'(queues[i])}));
+        wait_idle();
+        reg_check(ADDR_TRIGGER, registers.read(ADDR_TRIGGER), "after a ring trigger of a high queue");
+      end
+
+      high_walks = 0;
+      foreach (kinds[k])
+        kinds[k] = 0;
+      for (int i = first_walk; i < walk_log.size(); i++) begin
+        walk_log_entry walk;
+        int wrong;
+        int first_wrong;
+        walk = walk_log[i];
+        if (walk.queue >= low)
+          high_walks++;
+        wrong = 0;
+        first_wrong = -1;
+        foreach (walk.records[k]) begin
+          kinds[walk.records[k][63:62]]++;
+          if (walk.records[k][61:54] !== 8'(walk.queue)) begin
+            wrong++;
+            if (first_wrong < 0)
+              first_wrong = k;
+          end
+        end
+        if (wrong > 0)
+          fail($sformatf("slice %0d walk of queue %0d: %0d of %0d records carry local queue %0d, the first %s", walk.slice,
+                         walk.queue, wrong, walk.records.size(), walk.records[first_wrong][61:54],
+                         describe_record(walk.records[first_wrong])));
+      end
+      if (high_walks != queues.size() || kinds[KIND_FLOW] == 0 || kinds[KIND_OVERFLOW] == 0
+          || kinds[KIND_END] != queues.size())
+        fail($sformatf("bench: %0d walks of queues %0d and above sent %0d flow, %0d overflow and %0d end records",
+                       high_walks, low, kinds[KIND_FLOW], kinds[KIND_OVERFLOW], kinds[KIND_END]));
+      note($sformatf("wide queues: %0d queues a slice, %0d walks of queues %0d and above checked", QUEUES, high_walks,
+                     low));
+      check_registers("after walks of the highest queues");
     endtask
 
     task test_resets();
@@ -3002,6 +3147,12 @@ module snap_tb;
         reset_pointers(0);
       end
       clear_all_suspect();
+
+      // the core reset around a held write
+      for (int fall = 20; fall <= 28; fall += 2)
+        reset_behind_write(fall, 0);
+      reset_behind_write(28.5, 0, 4);
+      reset_behind_write(29.0, 40, 4);
       check_registers("after resets during reads");
 
       // every reset of this run was at least as long as the minimum, and the checks above passed after it
@@ -3026,6 +3177,7 @@ module snap_tb;
       bus.core_sync3 = 1'b1;
       bus.ring_sync1 = 1'b1;
       bus.ring_sync2 = 1'b1;
+      bus.core_sync2_ring = 1'b1;
       core_judged = 1'b0;
       ring_judged = 1'b0;
       top_running = 1'b0;
@@ -3096,6 +3248,7 @@ module snap_tb;
       release_watch = 1'b0;
       core_release_request_cycle = 0;
       core_reset_ring_cycle = 0;
+      core_acts_ring_cycle = 0;
       for (int s = 0; s < SLICES; s++) begin
         walking_queue[s] = -1;
         traffic_on[s] = 1'b0;
@@ -3163,6 +3316,7 @@ module snap_tb;
         "triggers": test_triggers();
         "ring": test_ring();
         "resets": test_resets();
+        "wide_queues": test_wide_queues();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
