@@ -133,11 +133,26 @@ $(eval $(call stamp_rule,top_route,,$(ROUTE_THREADS)))
 $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/top_route
 	$(ORFS_TOP) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# hold and slew ECO on the routed block, then the flow's final report
-$(eval $(call stamp_rule,top_final,flow/orfs/final_pre.tcl flow/eco.tcl flow/eco_stage.sh scripts/extract_spef.tcl $(TOP_LOAD) $(TOP_SDC),$(TOP_THREADS)))
+# hold and slew ECO on the routed block, saved as 6_1_eco.odb
+$(eval $(call stamp_rule,top_eco,flow/eco.tcl flow/eco_stage.sh scripts/extract_spef.tcl $(TOP_LOAD) $(TOP_SDC),$(TOP_THREADS)))
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb $(STAMPS)/top_final
+$(TOP)/6_1_eco.odb: $(TOP)/5_route.odb $(STAMPS)/top_eco
 	$(TOP_STAGE) flow/eco_stage.sh $(TOP) $(TOP_THREADS)
+	cp $(TOP)/6_1_fill.odb $@
+
+# the flat-timing ECO (flow/top/flat_eco.txt), then the flow's final report
+$(eval $(call stamp_rule,top_final,flow/orfs/final_pre.tcl flow/top/eco_flat.tcl flow/top/flat_eco.txt $(TOP_LOAD),$(TOP_THREADS)))
+
+$(TOP)/6_final.odb: $(TOP)/6_1_eco.odb $(STAMPS)/top_final
+	rm -f $(TOP)/6_1_fill_flat_rip.txt
+	for attempt in 1 2 3; do \
+	  log=$(TOP)/logs/6_0_flat_eco_$$attempt.log; \
+	  $(TOP_STAGE) SNAP_ECO_IN=$(CURDIR)/$< SNAP_ECO_OUT=$(CURDIR)/$(TOP)/6_1_fill.odb \
+	    SNAP_ECO_LIST=$(CURDIR)/flow/top/flat_eco.txt $(TOP_OPENROAD) flow/top/eco_flat.tcl > $$log 2>&1 \
+	    && { grep '^eco_flat' $$log; break; }; \
+	  grep -E '^eco_flat|^Error' $$log | tail -3; \
+	  if [ $$attempt -eq 3 ]; then echo "eco_flat: no clean route in 3 attempts"; exit 1; fi; \
+	done
 	$(ORFS_TOP) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds

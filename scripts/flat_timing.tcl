@@ -417,6 +417,19 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 
+# endpoints under a slack, for the top's ECO (flow/top/flat_eco.txt)
+if {[info exists ::env(FLAT_TIMING_LIST_BELOW)]} {
+  set handle [open $result_file.list w]
+  foreach {check side} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(FLAT_TIMING_LIST_BELOW) -sort_by_slack] {
+      puts $handle [format "%s\t%.1f\t%s\t%s" $check [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  close $handle
+}
+
 # clock sinks
 # Every register and SRAM clock pin must see a clock and its active edge. A
 # pin that sees no clock has lost its tree. A pin behind an ICG whose enable
