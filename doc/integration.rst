@@ -8,8 +8,9 @@ corner. It contains four placements of the hardened slice ``snap_slice``
 to M7, and M8 and M9 carry only the block's power mesh. The block is to be
 placed beside the traffic manager's pipe and export blocks.
 
-The released design is ``slice-route-9`` with ``top-route-12``, tagged
-``v1.1``. Both levels give SIGNOFF PASS, and flat timing of the whole block
+The design is ``slice-route-9`` with ``top-route-13``, built from commit
+``75ea8da``; release ``v1.1`` holds ``top-route-12``, built from an earlier
+RTL. Both levels give SIGNOFF PASS, and flat timing of the whole block
 from the netlists and SPEF of both levels meets setup, hold, insertion and
 skew at SS and FF. One budget inside the slice is open (section Open items).
 Every figure below names the run that gave it.
@@ -17,7 +18,7 @@ Every figure below names the run that gave it.
 Pins
 ----
 
-The positions are read from the final database of ``top-route-12`` by
+The positions are read from the final database of ``top-route-13`` by
 ``scripts/pin_groups.tcl``. Each position is the centre of the pin, along its
 edge, from the south-west corner of the block. The south edge has no pins.
 
@@ -83,7 +84,7 @@ below, which the block adds inside. The budget is 595 ps of insertion from
 the ``clk_core`` pin to any register or SRAM clock pin, with at most 100 ps of
 skew over them, to match the neighbouring blocks.
 
-The figures come from flat timing (``make flat-timing``) of ``top-route-12``
+The figures come from flat timing (``make flat-timing``) of ``top-route-13``
 with ``slice-route-9`` in ``func``, with the late derate of 5%, and with the
 pin driven by ``BUFx4_ASAP7_75t_L`` as the constraints assume.
 
@@ -96,15 +97,15 @@ pin driven by ``BUFx4_ASAP7_75t_L`` as the constraints assume.
      - skew (ps)
      - latest sink
    * - slow (SS, 0.63 V, 100 C)
-     - 583.0
-     - 485.4
-     - 97.7
+     - 575.1
+     - 480.1
+     - 95.0
      - ``u_slice2/u_node_memory.g_bank[1].u_sram/u_macro/clk``
    * - fast (FF, 0.77 V, 0 C)
-     - 419.4
-     - 332.4
-     - 87.0
-     - the same pin
+     - 426.7
+     - 334.8
+     - 91.9
+     - ``u_record_buffer/tag_rdata[1]$_SDFFE_PN0P_/CLK``
 
 .. list-table:: ``clk_core`` arrival by group (ps; earliest, mean and latest)
    :header-rows: 1
@@ -115,49 +116,49 @@ pin driven by ``BUFx4_ASAP7_75t_L`` as the constraints assume.
      - FF
    * - top registers
      - 2,943
-     - 485.4, 513.3, 580.6
-     - 332.4, 353.1, 401.9
+     - 482.0, 513.6, 572.2
+     - 338.0, 358.9, 426.7
    * - top SRAMs
      - 2
-     - 503.2, 513.9, 524.5
-     - 353.7, 357.3, 360.9
+     - 510.8, 517.8, 524.8
+     - 366.1, 366.3, 366.6
    * - ``u_slice0`` registers
      - 3,759
-     - 485.6, 508.7, 555.2
-     - 339.5, 354.3, 393.7
+     - 480.6, 503.7, 550.2
+     - 335.2, 349.9, 389.3
    * - ``u_slice0`` SRAMs
      - 14
-     - 502.6, 537.1, 576.3
-     - 348.9, 378.9, 413.6
+     - 497.6, 532.1, 571.3
+     - 344.6, 374.5, 409.2
    * - ``u_slice1`` registers
      - 3,759
-     - 486.6, 509.7, 556.2
-     - 340.4, 355.1, 394.5
+     - 480.1, 503.2, 549.7
+     - 334.8, 349.5, 388.9
    * - ``u_slice1`` SRAMs
      - 14
-     - 503.5, 538.0, 577.3
-     - 349.7, 379.7, 414.4
+     - 497.1, 531.6, 570.8
+     - 344.1, 374.1, 408.8
    * - ``u_slice2`` registers
      - 3,759
-     - 492.3, 515.5, 562.0
-     - 345.4, 360.2, 399.6
+     - 484.4, 507.5, 554.0
+     - 338.8, 353.5, 392.9
    * - ``u_slice2`` SRAMs
      - 14
-     - 509.3, 543.8, 583.1
-     - 354.8, 384.7, 419.4
+     - 501.4, 535.9, 575.1
+     - 348.1, 378.1, 412.8
    * - ``u_slice3`` registers
      - 3,759
-     - 491.9, 515.0, 561.5
-     - 344.9, 359.7, 399.1
+     - 483.9, 507.0, 553.5
+     - 338.3, 353.0, 392.4
    * - ``u_slice3`` SRAMs
      - 14
-     - 508.8, 543.4, 582.6
-     - 354.3, 384.3, 418.9
+     - 500.9, 535.4, 574.6
+     - 347.7, 377.6, 412.3
 
 The slices' SRAM clock pins arrive on average 28 ps after the slices'
 registers, which is the open item below. ``clk_ring`` reaches its
-registers, which are all at the top, in 75.1 to 133.6 ps at SS and 47.0 to
-80.0 ps at FF from its pin, with the derates and without a driving cell (the
+registers, which are all at the top, in 75.8 to 123.9 ps at SS and 47.0 to
+75.6 ps at FF from its pin, with the derates and without a driving cell (the
 comparison of the top's views with flat timing, section Views).
 
 Resets
@@ -218,7 +219,7 @@ from the points where the top's M6 straps cross them.
    * - static drop, top
      - 1.5%
      - 1.34%, each slice counted at its own power
-     - ``top-route-12``
+     - ``top-route-13``
    * - static drop, slice
      - 1.0%
      - 0.83%, fed at the top's M6 crossings
@@ -226,11 +227,11 @@ from the points where the top's M6 straps cross them.
    * - static drop, top and slice together
      - 2.5%
      - 2.17%
-     - ``top-route-12`` with ``slice-route-9`` (``check_drop.py``)
+     - ``top-route-13`` with ``slice-route-9`` (``check_drop.py``)
    * - power of the block, four slices included
      -
-     - 135.18 mW at TT on the workload
-     - ``top-route-12``
+     - 135.07 mW at TT on the workload
+     - ``top-route-13``
    * - power of a slice
      -
      - 31.86 mW at TT on the workload
@@ -291,15 +292,15 @@ polarity.
      - ``clk_core``
      - top
      - 979 each
-     - ``u_trigger_sched/port_queue[1]``, ``port_queue[3]``,
-       ``buffer_free``
-     - ``top-route-12``
+     - ``u_trigger_sched/port_queue[5]``, ``port_queue[0]``,
+       ``u_trigger_sched/_2179_``
+     - ``top-route-13``
    * - 19
      - ``clk_ring``
      - top
      - 176
-     - ``u_ring_endpoint/ring_out_valid``
-     - ``top-route-12``
+     - ``u_ring_endpoint/in_flit[45]``
+     - ``top-route-13``
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -395,8 +396,8 @@ more optimistically than flat timing in the ways below.
 - ``write_timing_model`` leaves the OCV derates of the constraints out of
   the setup and hold arcs and the clock tree paths: the slice's views came
   out identical with and without them. The top's sign-off, which times the
-  slices by their views, reads ``scan_in[2]`` into ``u_slice0`` at +42.1 ps
-  of setup at SS, where flat timing reads +7.7 ps (``top-route-12`` with
+  slices by their views, reads ``scan_in[3]`` into ``u_slice0`` at +28.3 ps
+  of setup at SS, where flat timing reads +5.5 ps (``top-route-13`` with
   ``slice-route-9``).
 - The top's views against flat timing, both with every port budget at zero
   and without uncertainty or driving cells (``reports/snap_top_view_against_flat.txt``):
@@ -407,30 +408,31 @@ more optimistically than flat timing in the ways below.
      * - figure
        - SS: view, flat (ps)
        - FF: view, flat (ps)
-     * - worst input setup requirement (``scan_in[2]``)
-       - 55.0, 115.1
-       - 29.7, 73.2
+     * - worst input setup requirement (``scan_in[3]``)
+       - 65.7, 125.0
+       - 38.5, 81.4
      * - worst input hold requirement (``trig_valid`` at SS,
-         ``enq_hash[57]`` at FF)
-       - 343.4, 375.7
-       - 269.0, 290.6
-     * - worst clock-to-output (``scan_out[0]``)
-       - 1,022.0, 1,022.1
-       - 728.7, 728.2
+         ``scan_in[16]`` at FF)
+       - 341.9, 373.9
+       - 264.8, 286.2
+     * - worst clock-to-output (``scan_out[3]`` at SS, ``scan_out[2]`` at
+         FF)
+       - 1,010.3, 1,010.9
+       - 721.7, 721.4
      * - earliest clock-to-output, most optimistic port (``m_axis_tvalid``)
-       - 808.5, 593.7
-       - 523.9, 382.9
+       - 832.4, 606.0
+       - 546.2, 394.1
      * - reset port setup requirement (``rst_core_n``)
-       - -447.4, 29.2
-       - -314.6, 14.8
+       - -423.3, 28.4
+       - -304.6, 14.6
      * - ``clk_core`` clock tree path, latest and earliest (no derate)
-       - 547.5 and 434.9, 547.5 and 434.9
-       - 396.2 and 300.7, 395.5 and 300.8
+       - 539.9 and 432.8, 539.9 and 432.8
+       - 402.4 and 305.4, 402.4 and 304.4
 
-  The input requirements are 40 ps (SS) and 26 ps (FF) smaller on average
+  The input requirements are 39 ps (SS) and 25 ps (FF) smaller on average
   in the view, which is the missing derate. The view has a single
   clock-to-output arc for each output, the latest, so hold checks on the
-  block's outputs read up to 215 ps optimistic. It times the reset ports
+  block's outputs read up to 226 ps optimistic. It times the reset ports
   against the clock tree, while the block bounds them with the clock
   latency ignored.
 
@@ -480,14 +482,15 @@ Open items
      - limit
      - run
    * - slice tree, clock pin to SRAM clock pins
-     - up to 352.2 ps from the slice's pin (registers up to 331.1 ps)
+     - up to 352.1 ps from the slice's pin (registers up to 331.0 ps)
      - 335 ps
-     - ``slice-route-9`` in flat timing with ``top-route-12``
+     - ``slice-route-9`` in flat timing with ``top-route-13``
    * - slice tree, spread over registers and SRAM clock pins together
      - about 91 ps
      - 65 ps
-     - ``slice-route-9`` in flat timing with ``top-route-12``
+     - ``slice-route-9`` in flat timing with ``top-route-13``
 
 Neither item breaks a limit of the block as the chip sees it: flat insertion
-(583.0 ps) and flat skew (97.7 ps) pass at SS. Two margins are thin. Flat
-skew passes by 2.3 ps, and flat hold at FF by 8.4 ps.
+(575.1 ps) and flat skew (95.0 ps) pass at SS. Three margins are thin. Flat
+setup passes by 5.5 ps at SS, flat skew by 5.0 ps, and flat hold at FF by
+8.7 ps.

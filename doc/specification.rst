@@ -592,6 +592,23 @@ answer and, at quiet points, every register.
      - at 96 queues a slice (``make bench-queues96``), walks of queues 64 and
        above and the local queue field of their records
 
+Weaknesses of the bench:
+
+- It passes only near the rated periods. With ``+period_ns=1.114``
+  (``clk_ring`` at 10 ns) every run but ``test=protocol`` fails: walks whose
+  records differ from the model in the capture cycles that the bench allows,
+  and ring accesses without an answer or with one that it does not expect.
+  ``workload``, ``ring``, ``resets`` and ``secded`` fail in the same ways at
+  1.110 and 1.116 ns and pass at 1.112 ns. The RTL before the endpoint mend
+  failed at 1.114 and 1.122 ns too. At 1.110 ns in ``test=ring`` the bench
+  never drove its request to read register 0x03 onto ``ring_in``
+  (``ring_in_valid`` stayed low for 4 us), so that failure is the bench's;
+  the others were not traced. The bench therefore does not show that the
+  design works at every phase of the two asynchronous clocks.
+- ``test=wide_queues`` runs only in ``make bench-queues96``, which is part of
+  ``make ci``; the sign-off's own bench builds the package at 64 queues and
+  does not run it.
+
 A mutant that survives the runs is answered with a test when it changes what
 a port shows, and the rule it breaks is given in this chapter if the chapter
 Interface does not state it. A mutant that cannot change any port is argued

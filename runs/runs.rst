@@ -353,3 +353,13 @@ from ``signoff``.
      - 0
      -
      - `route_6.rst`
+   * - ``top-route-13``
+     - top
+     - GDS (empty build folder, from ``48bde35`` and again from ``75ea8da``)
+     - +28.3 (``func``, routed); flat +5.5 after the flat-timing ECO, -27.2 before
+     - 0
+     - +15.1 (routed, FF); flat +8.7 after, -23.4 before
+     - 0
+     - 0
+     - 3,079.0
+     - `route_7.rst`

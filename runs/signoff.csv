@@ -55,16 +55,16 @@ snap_top,bench_latency_trigger_walk,4
 snap_top,bench_latency_trigger_walk_even_capture,5
 snap_top,bench_overload_records_per_100_cycles,100
 snap_top,bench_walk_cycles_per_100_nodes,200
-snap_top,cell_area_um2,3073.57
+snap_top,cell_area_um2,3078.99
 snap_top,core_area_um2,94842.3
 snap_top,die_area_um2,95047.6
 snap_top,excepted_endpoints,5532
 snap_top,exceptions,10
-snap_top,hold_slack_ns,0.015311
+snap_top,hold_slack_ns,0.015066
 snap_top,max_delays_ns,11.111
 snap_top,period_ns,1.111
-snap_top,power_mw,135.183
-snap_top,setup_slack_ns,0.042117
-snap_top,synth_cells,19792
+snap_top,power_mw,135.075
+snap_top,setup_slack_ns,0.028289
+snap_top,synth_cells,19795
 snap_top,timed_endpoints,14462
-snap_top,wire_length_um,178139
+snap_top,wire_length_um,179350

@@ -15,39 +15,40 @@ The routed slice (run `slice-route-9`): six node banks in the north band,
 two node banks and the two scratch banks in the south band, the four link
 banks at the west end. The routed top is in `runs/snap_top_route.png`.
 
-The released design is `slice-route-9` with `top-route-12`, tagged `v1.1`.
-Both layouts were built by the flow from a clean checkout of commit
-`9715877`, and again from a clean checkout of `v1.1` (`d23236c`) with the
-same figures; the figures below come from those builds unless a row names
-another run.
+The design is `slice-route-9` with `top-route-13`. Both layouts were built
+by the flow from the committed files of commit `75ea8da` in an empty build
+folder, and the figures below come from that build unless a row names
+another run; an earlier build of the same files gave every figure the same.
+Release `v1.1` (`d23236c`) holds `slice-route-9` with `top-route-12`, whose
+top was built from an earlier RTL.
 
 | target | limit | measured | run (commit) |
 | --- | --- | --- | --- |
 | walk rate | at most 200 cycles per 100 nodes | 200 | bench `workload` on the RTL (`6935169`), repeated on both final netlists by `gatesim` |
 | enqueue visibility | at most 5 cycles | 0 | bench `workload` (`6935169`) |
 | stream rate under overload | one record a cycle | 100 records per 100 cycles | bench `overload` (`6935169`) |
-| top setup and hold, routed | met at SS and FF | setup +42.1 ps (`func`, SS), hold +15.3 ps (FF); clock skew 90.0 ps, port skew 39.8 ps, clock slew 42.1 ps (TT) | `top-route-12`, `signoff` (`9715877`) |
-| slice setup and hold, routed | met at SS and FF | setup +20.4 ps (`func`, SS), hold +11.6 ps (FF); skew 65.7 ps over registers | `slice-route-9`, `signoff` (`9715877`) |
-| flat timing, both levels from netlists and SPEF | setup and hold met, insertion 595 ps, skew 100 ps | setup +7.7 ps (SS), hold +35.5 ps (SS) and +8.4 ps (FF); insertion 583.0 ps and skew 97.7 ps at SS, 419.4 ps and 87.0 ps at FF | `top-route-12` with `slice-route-9`, `make flat-timing` (`9715877`) |
-| top tree, port to slice pins | at most 240 ps, pins within 10 ps | 224.2 to 230.9 ps at SS | `top-route-12` (`9715877`) |
-| slice tree | at most 335 ps from the pin, 65 ps over registers and SRAM clock pins | registers up to 331.1 ps, SRAM clock pins up to 352.2 ps, spread about 91 ps (open) | `slice-route-9` in flat timing (`9715877`) |
-| clock gate to its registers | at most 76 ps | slice 44.8 ps, top 45.1 ps (tree step, SS) | `slice-route-9`, `top-route-12`, flow log (`9715877`) |
-| static IR drop | 2.5% (top 1.5, slice 1.0) | top 1.34%, slice 0.83%, together 2.17% (estimates) | `top-route-12`, `slice-route-9`, `signoff` and `check_drop.py` (`9715877`) |
-| power | none given | block 135.18 mW, slice 31.86 mW at TT on the workload (estimates) | `top-route-12`, `slice-route-9`, `signoff` (`9715877`) |
-| cells | about 114,000 for the block | 110,148 logic cells over all levels (`all_levels_cells`); 155,079 placed | `top-route-12`, `signoff` (`9715877`) |
-| SLVT share | at most 32% of cells | slice 14.7%, top 27.6% | `make check-slvt` (`9715877`) |
-| channels between slices | at most 12 um | 10.8 um | `make check-final-top` (`9715877`) |
-| slice utilization at the start | 53% | 53.0% | `make check-final-slice` (`9715877`) |
-| scan chains | 4 a slice, 3 + 1 at the top, under about 1,000 flops | slice 939 to 940; top 979 a `clk_core` chain, 176 on `clk_ring`; every chain shifts | `make scan-shift` (`9715877`) |
-| reset with all flops unknown | no control output unknown | passes at both levels | `make reset-xsim` (`9715877`) |
-| coverage | 90% of lines and branches | top 99.35% and 98.64%, slice 98.97% and 98.27% | `top-route-12`, `slice-route-9`, `signoff` (`9715877`) |
-| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 | `top-route-12`, `slice-route-9`, `signoff` (`9715877`) |
+| top setup and hold, routed | met at SS and FF | setup +28.3 ps (`func`, SS), hold +15.1 ps (FF); clock skew 82.0 ps, port skew 44.4 ps (FF), clock slew 44.3 ps (TT) | `top-route-13`, `signoff` (`75ea8da`) |
+| slice setup and hold, routed | met at SS and FF | setup +20.4 ps (`func`, SS), hold +11.6 ps (FF); skew 65.7 ps over registers | `slice-route-9`, `signoff` (`75ea8da`) |
+| flat timing, both levels from netlists and SPEF | setup and hold met, insertion 595 ps, skew 100 ps | setup +5.5 ps (SS), hold +32.5 ps (SS) and +8.7 ps (FF); insertion 575.1 ps and skew 95.0 ps at SS, 426.7 ps and 91.9 ps at FF | `top-route-13` with `slice-route-9`, `make flat-timing` (`75ea8da`) |
+| top tree, port to slice pins | at most 240 ps, pins within 10 ps | 218.7 to 223.0 ps at SS (`sta` on the top's netlist and SPEF with its flow constraints) | `top-route-13` (`75ea8da`) |
+| slice tree | at most 335 ps from the pin, 65 ps over registers and SRAM clock pins | registers up to 331.0 ps, SRAM clock pins up to 352.1 ps, spread about 91 ps (open) | `slice-route-9` in flat timing with `top-route-13` (`75ea8da`) |
+| clock gate to its registers | at most 76 ps | slice 44.8 ps, top 44.9 ps (tree step, SS) | `slice-route-9`, `top-route-13`, flow log (`75ea8da`) |
+| static IR drop | 2.5% (top 1.5, slice 1.0) | top 1.34%, slice 0.83%, together 2.17% (estimates) | `top-route-13`, `slice-route-9`, `signoff` and `check_drop.py` (`75ea8da`) |
+| power | none given | block 135.07 mW, slice 31.86 mW at TT on the workload (estimates) | `top-route-13`, `slice-route-9`, `signoff` (`75ea8da`) |
+| cells | about 114,000 for the block | 110,152 logic cells over all levels (`all_levels_cells`); 155,209 placed | `top-route-13`, `signoff` (`75ea8da`) |
+| SLVT share | at most 32% of cells | slice 14.7%, top 27.6% | `make check-slvt` (`75ea8da`) |
+| channels between slices | at most 12 um | 10.8 um | `make check-final-top` (`75ea8da`) |
+| slice utilization at the start | 53% | 53.0% | `make check-final-slice` (`75ea8da`) |
+| scan chains | 4 a slice, 3 + 1 at the top, under about 1,000 flops | slice 939 to 940; top 979 a `clk_core` chain, 176 on `clk_ring`; every chain shifts | `make scan-shift` (`75ea8da`) |
+| reset with all flops unknown | no control output unknown | passes at both levels | `make reset-xsim` (`75ea8da`) |
+| coverage | 90% of lines and branches | top 99.35% and 98.64%, slice 98.97% and 98.27% | `top-route-13`, `slice-route-9`, `signoff` (`75ea8da`) |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20, slice 30 of 30 and 20 of 20 | `top-route-13`, `slice-route-9`, `signoff` (`75ea8da`) |
 
 The two cell figures count different things, as the sign-off defines them.
 `all_levels_cells` is the top's synthesized netlist less buffers and ties
-(18,280) plus the same count of the slice (22,967) for each of its four
+(18,284) plus the same count of the slice (22,967) for each of its four
 copies, which is the measure that the requirements' estimate of about
-114,000 compares with. The placed count (23,411 at the top and 32,917 in each
+114,000 compares with. The placed count (23,541 at the top and 32,917 in each
 slice) holds every cell of the final layouts, clock tree, repair and hold
 buffers included, without fill, decap and taps. Power and drop rest on
 derived SRAM views (0.889 pJ and 0.667 pJ an edge) and are estimates.
@@ -55,25 +56,35 @@ derived SRAM views (0.889 pJ and 0.667 pJ an edge) and are estimates.
 ## State
 
 The design is signed off: `signoff run` gives SIGNOFF PASS at `snap_slice`
-and at `snap_top`, and every own check passes, flat timing included.
-`runs/release_1_1.rst` records the release runs, the hand-off and the
-clean-checkout build of the release commit.
+(29 checks) and at `snap_top` (29 checks, figures written to
+`runs/signoff.csv`), and every own check passes, flat timing included.
+`runs/route_7.rst` records the layout of `top-route-13`. Release `v1.1`
+(`runs/release_1_1.rst`) holds `top-route-12`, from an RTL whose ring
+endpoint could answer an access in flight at a core reset with a success.
 
 - Closed: every limit of the specification that the sign-off judges, flat
   timing of the whole block, and the top's clock tree (`runs/route_6.rst`).
+  Flat setup closes only after the top's flat-timing ECO stage
+  (`flow/top/eco_flat.tcl` with the list `flow/top/flat_eco.txt`, part of the
+  flow), whose list names cells and nets of this layout.
 - Open (`signoff/pending`, row `slice_clock_tree`): inside the slice the SRAM
-  clock pins reach up to 352.2 ps from the slice pin, over the slice tree's
+  clock pins reach up to 352.1 ps from the slice pin, over the slice tree's
   335 ps, and registers and SRAM pins together spread over about 91 ps
   against 65 ps. Flat insertion and skew pass with it. Three attempts are
   recorded in `runs/route_5.rst` and `runs/route_6.rst`.
-- Thin margins: flat skew is 97.7 ps against 100 ps, and flat hold at FF is
-  +8.4 ps.
+- Thin margins: flat setup is +5.5 ps at SS, flat hold at FF +8.7 ps, and
+  flat skew 95.0 ps against 100 ps.
+- The bench passes only near the rated clock periods: with `clk_core` at
+  1.110, 1.114 or 1.116 ns against `clk_ring` at 10 ns most runs fail, so it
+  does not show that the design works at every phase of the two asynchronous
+  clocks (specification, Test plan). One such failure was traced to the bench;
+  the others were not traced.
 - For the next layout job: the slice's scan inputs carry five hold buffers
   each, built for a minimum delay of 0 at the slice pin, and they cost 136 ps
   on the block's worst flat setup path (`runs/release_1_1.rst`).
 - The Liberty views read the block optimistically. The slice's views carry no
-  OCV derate, so the top's sign-off reads `scan_in[2]` into `u_slice0` at
-  +42.1 ps of setup where flat timing reads +7.7 ps. Chip-level timing must be
+  OCV derate, so the top's sign-off reads `scan_in[3]` into `u_slice0` at
+  +28.3 ps of setup where flat timing reads +5.5 ps. Chip-level timing must be
   signed off flat; `doc/integration.rst` gives the figures.
 
 `runs/runs.rst` lists every run, and the files under `runs/` give the causes
