@@ -116,7 +116,7 @@ if {![info exists ::env(HANDOFF_CHECK_SESSION)]} {
   foreach session $sessions {
     lassign $session level mode corner
     set files [dict create \
-      sdc [file join $sdc_dir ${level}_$mode.sdc] \
+      sdc [file join $sdc_dir ${level}_${mode}_$corner.sdc] \
       spef [file join $spef_dir ${level}_$corner.spef] \
       netlist [file join [dict get $builds $level] 6_final.v]]
     if {$level eq "snap_top"} {

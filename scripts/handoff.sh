@@ -29,7 +29,9 @@ for level in snap_slice snap_top; do
     inputs+=("${database[$level]}/6_final.$suffix")
   done
   for mode in "${modes[@]}"; do
-    inputs+=("$output/sdc/${level}_$mode.sdc")
+    for corner in "${corners[@]}"; do
+      inputs+=("$output/sdc/${level}_${mode}_$corner.sdc")
+    done
   done
   for corner in "${corners[@]}"; do
     inputs+=("$output/spef/${level}_$corner.spef")
@@ -86,10 +88,17 @@ done
 # against the sign-off figures (flow/handoff_sdc.mk), so they stay in place.
 for level in snap_slice snap_top; do
   for mode in "${modes[@]}"; do
-    sdc=$output/sdc/${level}_$mode.sdc
-    newer "$sdc" "${database[$level]}/6_final.odb"
-    ! grep -Eq '^\s*(source|proc)\b|/opt/signoff' "$sdc" || fail "$sdc is not plain SDC"
+    for corner in "${corners[@]}"; do
+      sdc=$output/sdc/${level}_${mode}_$corner.sdc
+      newer "$sdc" "${database[$level]}/6_final.odb"
+      ! grep -Eq '^\s*(source|proc)\b|/opt/signoff' "$sdc" || fail "$sdc is not plain SDC"
+    done
   done
+done
+# an SDC of another name in the folder is left from an earlier hand-off
+for sdc in "$output"/sdc/*.sdc; do
+  name=$(basename "$sdc" .sdc)
+  [[ $name =~ ^snap_(slice|top)_(func|shift)_(slow|typical|fast)$ ]] || fail "$sdc is not one of the hand-off's SDCs; remove it"
 done
 
 rm -rf "$output"/{gds,lef,lib,netlist,macros,reports} "$output/MANIFEST"

@@ -15,29 +15,32 @@ set ::env(SNAP_SETTINGS) [file join $root flow [dict get {snap_slice slice snap_
 source [file join $root flow load.tcl]
 source [file join $root scripts clock_gate_libraries.tcl]
 
-# libraries at SS and FF
-# Sign-off picks the port budgets' reference register in a session of each
-# corner, and the top's pick at SS lies 1.2 ps off the mean at FF. With SS and
-# FF both loaded, at_mean_arrival takes the register nearest the mean at both,
-# which keeps the one written pin within 0.3 ps of each corner's own.
-define_corners slow fast
+# libraries of one corner
+# Sign-off picks the port budgets' reference register (at_mean_arrival) in a
+# session of each corner, and a budget counts from that register's late or
+# early arrival. No one register lies within 1 ps of each corner's pick at SS
+# and FF, late and early (2.47 ps at best on the top of top-route-13), so
+# each corner gets a file of its own, written in a session of that corner
+# alone, where at_mean_arrival picks the register that sign-off picks.
+set corner $::env(HANDOFF_CORNER)
+if {$corner ni {slow typical fast}} {
+  error "handoff_sdc: HANDOFF_CORNER is '$corner', not slow, typical or fast"
+}
+set process [dict get {slow SS typical TT fast FF} $corner]
 set sram_views [glob [file join $root build views fakeram7_*.lib]]
 set liberty [file join $::env(HANDOFF_WORK) liberty]
-foreach corner {slow fast} process {SS FF} {
-  set files [concat [mended_clock_gates [kit_libraries $process] $liberty] $sram_views]
-  if {$level eq "snap_top"} {
-    lappend files [file join $::env(SLICE_VIEWS) snap_slice_$corner.lib]
-  }
-  foreach file $files {
-    read_liberty -corner $corner $file
-  }
+set files [concat [mended_clock_gates [kit_libraries $process] $liberty] $sram_views]
+if {$level eq "snap_top"} {
+  lappend files [file join $::env(SLICE_VIEWS) snap_slice_$corner.lib]
+}
+foreach file $files {
+  read_liberty $file
 }
 
 read_db $::env(HANDOFF_ODB)
 
 # parasitics, so that clock arrivals are those of sign-off
-read_spef -corner slow $::env(HANDOFF_SPEF_SLOW)
-read_spef -corner fast $::env(HANDOFF_SPEF_FAST)
+read_spef $::env(HANDOFF_SPEF)
 
 # exception reasons
 # write_sdc drops the comment that gives an exception its reason, so the
@@ -108,7 +111,7 @@ foreach line $lines {
 }
 set text [join $written \n]
 
-# plain SDC only, for every corner
+# plain SDC only
 if {[regexp -line {^\s*(source|proc)\M} $text -> command]} {
   error "handoff_sdc: $output.partial holds a '$command' command"
 }
@@ -117,8 +120,8 @@ if {[regexp {/opt/signoff|at_mean_arrival|clock_arrival} $text found]} {
 }
 
 # write_sdc gives the driving cell by its name alone and the SRAM derates by
-# libraries that serve every corner, so nothing is renamed; a corner's library
-# name would tie the file to that corner and stops the session instead.
+# libraries that serve every corner, so nothing is renamed; a library's file
+# name would tie the file to the kit's file names and stops the session instead.
 if {[regexp {asap7sc7p5t_\w+_(?:SS|TT|FF)_\w+|snap_slice_(?:slow|typical|fast)} $text found]} {
   error "handoff_sdc: $output.partial names the library $found, which holds one corner only"
 }
@@ -131,4 +134,4 @@ set handle [open $output.partial w]
 puts $handle $text
 close $handle
 file rename -force $output.partial $output
-puts "handoff_sdc: $level $mode, [llength $written] lines in $output"
+puts "handoff_sdc: $level $mode $corner, [llength $written] lines in $output"

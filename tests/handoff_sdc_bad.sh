@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 handoff=${HANDOFF_DIR:-build/handoff}
-written=${HANDOFF_SDC_DIR:-$handoff/sdc}/snap_slice_func.sdc
+written=${HANDOFF_SDC_DIR:-$handoff/sdc}/snap_slice_func_fast.sdc
 work=${HANDOFF_WORK:-$handoff/sdc_work}/tests
 failures=0
 
@@ -41,7 +41,7 @@ expect_fail missing_report 'snap_slice sign-off report .* is missing' \
 mkdir -p "$work/late_budget"
 awk '/^set_input_delay .* -max .*\[get_ports \{enq_valid\}\]$/ { $2 = sprintf("%.4f", $2 + 20); moved++ }
   { print }
-  END { exit moved == 1 ? 0 : 3 }' "$written" > "$work/late_budget/snap_slice_func.sdc"
+  END { exit moved == 1 ? 0 : 3 }' "$written" > "$work/late_budget/snap_slice_func_fast.sdc"
 if [ $? -ne 0 ]; then
   echo "late_budget: $written holds no single -max input delay on enq_valid"
   failures=$((failures + 1))
