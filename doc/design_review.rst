@@ -93,8 +93,8 @@ run (``+test=NAME``) or the flow run that covers it.
      - minor
      - The trunk runs on M6 and M7 with ``BUFx16f`` repeaters in SLVT on two
        trunk segments, and the tree step is given the M6 wire resistance.
-       Routed, the slice pins are reached at 224 to 231 ps at SS
-       (``top-route-12``).
+       Routed, the slice pins are reached at 219 to 223 ps at SS
+       (``top-route-13``).
      - flat timing script (insertion and skew)
    * - B6
      - The SRAM inputs need about 58 ps of hold at FF and get about 35 ps
@@ -185,7 +185,7 @@ run (``+test=NAME``) or the flow run that covers it.
        with 300 ps as the aim, slice skew at most 65 ps and the four slice
        pins within 10 ps, which leaves about 20 ps of the 595 ps.
      - flat timing at SS and FF, insertion and skew by group
-       (``top-route-12``: slice pins at 224 to 231 ps, insertion 583.0 ps;
+       (``top-route-13``: slice pins at 219 to 223 ps, insertion 575.1 ps;
        the slices' SRAM clock pins still reach about 352 ps from the slice
        pin, over the slice's 335 ps)
    * - C2

@@ -292,8 +292,8 @@ The plan's LVT repeaters at about 0.42 ps/um would have reached the pins in
 about 210 ps; routed, each LVT stage took 23 to 37 ps at SS and the pins were
 reached at about 263 ps (run ``top-route-10``), while the wire itself took
 about 0.1 ps/um, which puts the optimum spacing near 220 um. With SLVT
-repeaters and two trunk segments the routed pins are reached at 224 to
-231 ps at SS (run ``top-route-12``). The top's own registers are tapped at the
+repeaters and two trunk segments the routed pins are reached at 219 to
+223 ps at SS (run ``top-route-13``). The top's own registers are tapped at the
 mid-height node and get their own tree, delayed at its root. The platform's
 clock wire estimate of 51 ohm/um would give about 370 ps, so the tree step is
 given the M6 wire resistance instead.
@@ -416,7 +416,7 @@ figures are measured on every slice and printed for slice 0.
 The same tests run on the final netlists in the gate-level simulation of the
 sign-off (check ``gatesim``), each from four starting states of the flops and
 SRAM words. In the run ``slice-route-9`` the final slice netlist stands in
-every slice of the top's testbench, and in the run ``top-route-12`` the final
+every slice of the top's testbench, and in the run ``top-route-13`` the final
 top netlist holds the slices as RTL. Every test passed in both runs, so the
 final netlists have exactly the latencies of the table.
 
