@@ -374,7 +374,8 @@ of date first.
    * - ``spef``
      - parasitics of both levels at each corner
    * - ``sdc``
-     - both levels in ``func`` and ``shift``, as plain SDC
+     - both levels in ``func`` and ``shift`` at each corner
+       (``snap_top_func_slow.sdc`` and so on), as plain SDC
    * - ``reports``
      - the scan chain orders, and the comparison of the top's views with flat
        timing
@@ -447,15 +448,18 @@ obstructions on M1 to M7 only.
 Constraints
 ~~~~~~~~~~~
 
-The hand-off SDC of each level and mode is written by OpenSTA's
-``write_sdc`` from the final database, so it holds plain SDC commands. The
-port budgets are set against the register clock pin nearest the mean arrival
-at SS and at FF (``-reference_pin``). Each exception keeps its reason as
-``-comment``. The files are read back with the final netlist and SPEF, and
-their worst setup and hold slack at SS and FF in both modes must equal the
-sign-off's within 1 ps; the largest difference was 0.12 ps (check
-``check-handoff-sdc``, run with ``make handoff`` on ``slice-route-9`` and
-``top-route-12``).
+The hand-off SDC of each level, mode and corner is written by OpenSTA's
+``write_sdc`` from the final database, in a session of that corner alone, so
+it holds plain SDC commands. Each corner's port budgets are set against the
+register clock pin nearest that corner's mean arrival (``-reference_pin``),
+as in the sign-off; the constraints are otherwise the same at every corner.
+Read each corner's analysis with its own file: no one register of the top
+lies within 1 ps of both the SS and the FF reference, late and early
+(2.47 ps at best). Each exception keeps its reason as ``-comment``. The files
+are read back with the final netlist and SPEF, and their worst setup and hold
+slack at SS and FF in both modes must equal the sign-off's within 1 ps; the
+largest difference was 0.05 ps (check ``check-handoff-sdc``, run with
+``make handoff`` on ``slice-route-9`` and ``top-route-13``).
 
 The kit's clock gate cells (``ICGx*``) carry a condition on their clock arc.
 With ``scan_en`` held at 1 in ``shift``, OpenSTA then passes no rising edge

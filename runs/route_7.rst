@@ -131,6 +131,20 @@ From the build of ``75ea8da``:
   setup requirement ``scan_in[3]`` 65.7 ps in the view against 125.0 ps
   flat at SS; the views read hold on the outputs up to 226 ps optimistic.
 
+Hand-off
+--------
+
+``make handoff`` first stopped in ``check-handoff-sdc``: the top's SDC, with
+one reference register for SS and FF, read setup 2.03 ps better than the
+sign-off at SS (30.32 against 28.29 ps, ``scan_in[3]`` into ``u_slice0``).
+The reference register's midway arrival was 0.8 ps from the SS mean, but
+its late arrival differs from that of the register that the sign-off picks
+at SS; the register nearest both corners' picks, late and early, is 2.47 ps
+off. From ``7e7656a`` the hand-off SDC is written per corner in a session of
+that corner alone, and every read-back slack is within 0.05 ps of the
+sign-off; ``make handoff`` then wrote 35 files (manifest at ``21b8d41``,
+with documents not yet committed).
+
 Left as they are: flat setup (+5.5 ps), flat hold at FF (+8.7 ps) and flat
 skew (95.0 ps against 100 ps) are thin, and the slice tree's SRAM clock pins
 (352.1 ps against 335 ps) stay open in ``signoff/pending``.

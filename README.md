@@ -120,7 +120,7 @@ KLayout and the `signoff` command, which is the project's sign-off. Only
 | `make gds-slice` | the slice through synthesis, floorplan, power grid, scan swap, placement, scan stitching, clock tree, routing, fill and GDS in `build/snap_slice` |
 | `make views-slice gds-top` | the slice's LEF and one Liberty view a corner (each in a session of its own), then the top to GDS in `build/snap_top` |
 | `make model` | the Murphi models (outside CI, about five minutes) |
-| `make handoff` | after `make signoff`: the views for chip integration in `build/handoff` (GDS, the top's abstract and timing models, both levels' netlists, SPEF and plain SDC read back against the sign-off), with a manifest of sizes, checksums and the commit |
+| `make handoff` | after `make signoff`: the views for chip integration in `build/handoff` (GDS, the top's abstract and timing models, both levels' netlists, SPEF, and plain SDC a mode and corner read back against the sign-off), with a manifest of sizes, checksums and the commit |
 | `make timing-modes` | setup slack of both placed levels in the `func` and `shift` sign-off modes |
 
 The project's own checks cover what `signoff` does not measure. Each fails
