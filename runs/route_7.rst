@@ -26,10 +26,11 @@ The build folder was empty at the start, so both levels were built by the
 flow from the committed files of ``48bde35``; the flat-timing ECO stage
 below was then added at ``75ea8da``. The build folder was empty once more
 after that, and both levels were built again from the committed files of
-``75ea8da``. That build repeated every figure of this record: the same ECO
-attempts and cell counts at both levels, the flat-timing report line for
-line, and the same picture of the routed top (``snap_top_route.png``). The
-sign-off figures below come from it.
+``75ea8da``. That build repeated what it measured again: the same ECO
+attempts and cell counts at both levels, the flat-timing report after the
+ECO line for line, and the same picture of the routed top
+(``snap_top_route.png``). The figures before the flat-timing ECO come from
+the first build only, and the sign-off figures below from the second.
 
 ``slice-route-9`` again
 -----------------------

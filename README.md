@@ -18,7 +18,7 @@ banks at the west end. The routed top is in `runs/snap_top_route.png`.
 The design is `slice-route-9` with `top-route-13`. Both layouts were built
 by the flow from the committed files of commit `75ea8da` in an empty build
 folder, and the figures below come from that build unless a row names
-another run; an earlier build of the same files gave every figure the same.
+another run; an earlier build gave the same flow and flat-timing figures.
 Release `v1.1` (`d23236c`) holds `slice-route-9` with `top-route-12`, whose
 top was built from an earlier RTL.
 
