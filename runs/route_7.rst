@@ -143,8 +143,8 @@ its late arrival differs from that of the register that the sign-off picks
 at SS; the register nearest both corners' picks, late and early, is 2.47 ps
 off. From ``7e7656a`` the hand-off SDC is written per corner in a session of
 that corner alone, and every read-back slack is within 0.05 ps of the
-sign-off; ``make handoff`` then wrote 35 files (manifest at ``21b8d41``,
-with documents not yet committed).
+sign-off; ``make handoff`` then wrote 35 files, and again from a clean tree
+(manifest at ``4c7b213``, tree clean).
 
 Left as they are: flat setup (+5.5 ps), flat hold at FF (+8.7 ps) and flat
 skew (95.0 ps against 100 ps) are thin, and the slice tree's SRAM clock pins
