@@ -254,8 +254,8 @@ Slice ports
      - dequeue applied to the table
    * - ``stat_protocol_error``
      - protocol error (dropped event, wrong pointer, empty queue), at most
-       once a cycle. Up to 31 errors wait, and an error that finds 31
-       waiting is not counted.
+       once a cycle. Each cycle pulses for one error, waiting or new, and
+       up to 31 of the rest wait; any more are not counted.
    * - ``stat_walk_done``
      - end record written into the export FIFO
    * - ``stat_visited``
